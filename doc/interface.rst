@@ -1,0 +1,297 @@
+Driftwood-SIC interface
+=======================
+
+The block has three AXI4-Stream ports without TREADY, a request and
+acknowledge register port on its own clock, two clocks, two resets and the
+scan ports. Every port is registered at the block's edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - compute clock, 1,474.56 MHz
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - west
+     - register clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - compute reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - west
+     - register-port reset, active low
+   * - ``txref_tvalid``, ``txref_tdata``
+     - in
+     - 1, 32
+     - ``clk``
+     - north
+     - transmit reference, I in [15:0], Q in [31:16]
+   * - ``rxin_tvalid``, ``rxin_tdata``
+     - in
+     - 1, 32
+     - ``clk``
+     - south
+     - receive stream, same format
+   * - ``rxout_tvalid``, ``rxout_tdata``
+     - out
+     - 1, 32
+     - ``clk``
+     - south
+     - cleaned receive stream, same format
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - ``clk_reg``
+     - west
+     - request, write enable
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``clk_reg``
+     - west
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - west
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - west
+     - read data, valid while ``reg_ack`` is 1
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - both
+     - west
+     - scan chains; ``scan_out`` is 0 until scan is inserted
+
+Streams
+-------
+
+Each stream carries one beat every 12 ``clk`` cycles, sustained. Samples are
+16-bit two's complement I (``tdata[15:0]``) and Q (``tdata[31:16]``). There is
+no backpressure. A beat is a cycle with ``tvalid`` at 1, and ``tdata`` is
+read only in that cycle.
+
+RX beats set the grid. After a start, the first RX beat that arrives at
+least 6 cycles after the clear ends is sample 0 of frame 0, and RX beats
+must then come exactly 12 cycles apart. Each RX beat pairs with the TX beat
+that arrives from 6 cycles before it to 5 cycles after it, so the pairing
+does not depend on when a start falls. Larger fixed delays between the two
+streams are absorbed by the lanes' four taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - no TX beat in an RX beat's window
+     - TX sample taken as 0, STATUS.tx_missing set
+   * - two TX beats in one window
+     - the later is taken, STATUS.tx_extra set
+   * - no RX beat at its slot
+     - RX sample taken as 0, STATUS.rx_missing set
+   * - an RX beat off the 12-cycle grid
+     - it replaces the slot's sample, STATUS.rx_extra set
+   * - beats while idle, in reset, clearing, draining, or before the grid
+     - ignored, no status bit
+
+``rxout`` gives one beat every 12 cycles from the first output group on. The
+first output beat is ``out(15)`` and comes 253 cycles after RX beat 15. The
+latency on the signal is therefore 1,777 cycles, constant for every beat
+(see the design specification, Frame schedule). After a stop, output ends
+with the last group computed from an accepted frame.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``clk_reg``:
+
+1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds all four stable until ``reg_ack`` rises.
+2. The block performs the access and raises ``reg_ack``, with ``reg_rdata``
+   valid for a read (0 for a write).
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may then start the next access.
+
+An access takes about 6 ``clk_reg`` cycles when the compute side is free. A
+coefficient read can wait up to 192 ``clk`` cycles more for the lane's quiet
+window. Any number of cycles may pass between the steps.
+
+Register map
+------------
+
+Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
+Lane registers and windows of lanes at or above ``LANES`` are unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] run, [1] adapt
+   * - 0x001
+     - STATUS
+     - RO, W1C
+     - [0] idle, [1] init_done, [2] cfg_err, [3] tx_missing, [4] tx_extra,
+       [5] rx_missing, [6] rx_extra, [7] running
+   * - 0x002
+     - STEP
+     - RW
+     - [16:0] mu, unsigned, 16 fractional bits
+   * - 0x003
+     - REGULARIZATION
+     - RW
+     - [31:0] delta, unsigned
+   * - 0x004
+     - INFO
+     - RO
+     - [3:0] LANES
+   * - 0x005
+     - STEP_CYCLES
+     - RO
+     - [7:0] longest lane step since the last start, in ``clk`` cycles from
+       the first filter-pass read to the last coefficient write
+   * - 0x010 + 2i
+     - LANE_MAP(i)
+     - RW, idle only
+     - [0] enable, [4:1] k, [8:5] a0, [12:9] b0, [16:13] a1, [20:17] b1,
+       [24:21] a2, [28:25] b2
+   * - 0x011 + 2i
+     - LANE_SHIFT(i)
+     - RW, idle only
+     - [5:0] s0, [11:6] s1, [17:12] s2
+   * - 0x100 to 0x13F
+     - TAPS_TX
+     - RW, idle only
+     - [20:0] h(n) of the TX analysis filterbank, sign-extended on read
+   * - 0x140 to 0x17F
+     - TAPS_RX
+     - RW, idle only
+     - the same for the RX analysis filterbank
+   * - 0x180 to 0x1BF
+     - TAPS_SYN
+     - RW, idle only
+     - the same for the synthesis filterbank
+   * - 0x200 + 64i + 2c
+     - COEF_I(i, c)
+     - RO
+     - w_c I of lane i (c = 0 to 23), sign-extended; the read also latches w_c Q
+   * - 0x201 + 64i + 2c
+     - COEF_Q(i, c)
+     - RO
+     - the Q part latched by the lane's last COEF_I read
+
+Reset values are 0, except STATUS, which reads idle and init_done once the
+reset clear sweep has ended. Coefficient words 48 to 63 of a window read 0.
+STATUS bits 2 to 6 are sticky and are cleared by writing 1 to them.
+The product indices ``c_j = (a_j + b_j - k) mod 16`` are derived.
+
+Run and stop
+------------
+
+Setting CTRL.run starts the block: a clear sweep of 256 cycles, then the
+grid is set by the next RX beat. Clearing run stops acceptance at the next
+frame boundary (run is sampled at fc 185). The frames in flight finish
+(four frames, 768 cycles), and STATUS.idle then sets. STEP,
+REGULARIZATION and CTRL.adapt may change at any time and take effect at
+the next step start (fc 72), the same for every lane.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to TAPS_* or LANE_* while not idle
+     - acknowledged, not performed, STATUS.cfg_err set
+   * - read of TAPS_* while not idle
+     - acknowledged with 0, STATUS.cfg_err set
+   * - coefficient read while the lane is running
+     - served in the lane's quiet window, so it never meets a bank write and
+       returns the coefficient after the last completed update
+   * - coefficient read of a disabled lane
+     - the lane's clock gate opens for the access; returns its cleared
+       coefficients (0)
+   * - two enabled lanes map one subband
+     - both adapt; synthesis takes the lower-numbered lane's output
+   * - CTRL.run set again before idle
+     - held; the stop completes, then a new start follows
+   * - CTRL.run cleared in CLEAR or ARM
+     - the block returns to idle at the end of the clear or at once in ARM
+   * - STEP or REGULARIZATION written near fc 72
+     - the step takes the old or the new value, the same for every lane;
+       which one depends on the crossing and is free
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - compute registers to their reset values, streams stop at once, then a
+       clear sweep; taps keep their contents
+   * - ``rst_reg_n`` alone
+     - 4 ``clk_reg`` cycles
+     - register port and the compute half of the handshake reset; compute
+       registers, taps and traffic are untouched
+   * - both
+     - both minimums
+     - both effects
+
+While the compute side is in reset or clearing, stream beats are not
+accepted and register requests wait unacknowledged. An access that the
+compute side performed before ``rst_n`` asserts completes with its data and
+its acknowledge. One not yet performed waits for the reset and the clear to
+end, and is then performed. A write in flight when ``rst_reg_n`` asserts may
+land or not, and the host reads back to know. An access in the first
+``clk_reg`` cycle after either reset ends is performed normally.

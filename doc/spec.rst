@@ -1,0 +1,608 @@
+Driftwood-SIC design specification
+==================================
+
+Driftwood-SIC removes the transmitter's leakage from one receive path of a
+subband-full-duplex radio unit. The transmit reference and the receive stream
+are each split into 16 subbands of 7.68 MHz by a polyphase DFT analysis
+filterbank. For each mapped uplink subband a lane estimates the leakage from
+six basis terms of four taps each and subtracts it, and adapts its 24 complex
+coefficients by order-2 decorrelated affine projection. A synthesis
+filterbank rebuilds the cleaned stream at 122.88 Msps.
+
+The block is one flat ASAP7 hard macro, ``driftwood_sic``. It runs on ``clk``
+at 1,474.56 MHz, exactly 12 cycles a sample, so one subband sample (a frame
+of 16 stream samples) takes 192 cycles. The register port runs on its own
+100 MHz ``clk_reg``. Ports, the register map and the register protocol are
+in the interface specification; this document covers function, arithmetic,
+schedule, memories and implementation.
+
+The reference model (``model/``) defines every bit. Where this text and the
+model disagree, the model is right and this text is corrected.
+
+Units
+-----
+
+The lane count ``LANES`` is a parameter of the top (2 to 6). The default is
+set from trial synthesis (see `Size`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+     - Macros
+   * - Analysis filterbank
+     - ``u_afb_tx``, ``u_afb_rx``
+     - stream capture, 128-tap polyphase filter, 16-point FFT
+     - ring 256x32, taps 64x21
+   * - Basis generator
+     - ``u_basis``
+     - holds the TX subband vector, forms three IM3 products a lane
+     - none
+   * - Lane
+     - ``g_lane[i].u_lane``
+     - filter pass, error, decorrelation, coefficient update
+     - bank 64x64 1R1W, history 64x28
+   * - Reciprocal
+     - ``u_recip``
+     - shared pipelined reciprocal, returns the normalized step
+     - none
+   * - Synthesis filterbank
+     - ``u_sfb``
+     - 16-point IFFT, 128-tap polyphase synthesis filter
+     - ring 256x32, taps 64x21
+   * - Sequencer
+     - ``u_seq``
+     - grid, frame counter, start, stop, clear sweep, parameter shadow
+     - none
+   * - Register file
+     - ``u_regs``
+     - compute-domain registers and memory access
+     - none
+   * - Register port
+     - ``u_regport``
+     - ``clk_reg`` handshake and the crossing into ``clk``
+     - none
+
+Data flow
+---------
+
+The TX analysis output goes onto the TX subband bus, one subband a cycle,
+16 cycles a frame, with its index. The bus runs the length of the block.
+Every lane captures its own subband and both neighbours from it (neighbours
+wrap modulo 16), and the basis generator captures the whole vector. The
+basis generator sends each lane its three products over a tagged product
+bus. The RX analysis output goes onto the RX subband bus in the same
+cycles. Each lane captures its own receive subband ``d`` from it, and the
+synthesis filterbank captures all 16. Each enabled lane returns its cleaned
+subband sample ``e``, which synthesis takes in place of the receive subband.
+If two enabled lanes map one subband, synthesis takes the lower-numbered
+lane.
+
+Numeric conventions
+-------------------
+
+Samples are 16-bit I and Q, basis terms 14-bit, coefficients 18-bit and
+accumulators 40-bit, all two's complement. Complex products are exact. Every
+narrowing rounds half to even and saturates, and is written here as
+
+* ``rne(x, k)``: x divided by 2^k, rounded to the nearest integer, ties to
+  even. With ``q = floor(x / 2^k)`` and ``r = x - q*2^k``, the result is
+  ``q + 1`` if ``r > 2^(k-1)``, ``q + (q & 1)`` if ``r = 2^(k-1)``, and ``q``
+  otherwise. ``rne(x, 0) = x``.
+* ``satN(x)``: x clamped to the signed N-bit range, ``usatN(x)`` to the
+  unsigned one.
+* ``nN(x, k) = satN(rne(x, k))``, applied to I and Q separately.
+
+All sums are exact in their accumulator widths: no accumulator overflows for
+any input, and the RTL may sum in any order.
+
+Analysis filterbank
+-------------------
+
+The prototype ``h`` has 128 taps, 21-bit signed with 20 fractional bits, and
+is symmetric: ``h(n) = h(127 - n)``. The tap memory holds ``h(0)`` to
+``h(63)``, and tap ``n`` is read from address ``n`` for ``n < 64`` and from
+``127 - n`` otherwise. The same prototype form is used by all three
+filterbanks, each with its own copy written from the register port.
+
+Stream samples are numbered ``s(t)`` from the first accepted sample after a
+start, with frame ``m`` holding ``t = 16m`` to ``16m + 15``. Subband ``q`` of
+frame ``m`` is the input shifted down by ``q`` subbands, filtered by ``h`` and
+taken at ``t = 16m + 15``:
+
+    X_q(m) = sum over n of h(n) s(16m + 15 - n) exp(-j 2 pi q (15 - n) / 16)
+
+It is computed by branches and a 16-point FFT. Branch ``j`` (0 to 15) is
+computed as soon as sample ``s(16m + j)`` is in the ring:
+
+    u_j = n18( sum over k = 0..7 of h(16k + 15 - j) * s(16m + j - 16k), 16 )
+
+Samples before the start are zero (the ring is cleared). ``u`` carries four
+fractional bits. The FFT is radix 4 in two passes, with ``j = n1 + 4 n2`` and
+``q = q2 + 4 q1`` (all indices 0 to 3) and ``W = exp(-j 2 pi / 16)``:
+
+1. ``A[n1][q2] = sum over n2 of u[n1 + 4 n2] * (-j)^(n2 q2)``, exact (21 bits).
+2. ``B[n1][q2] = n21(A[n1][q2] * T(n1 q2), 16)``, where the twiddle
+   ``T(p) = round(65536 cos(2 pi p / 16)) - j round(65536 sin(2 pi p / 16))``
+   (18-bit parts, rounded half away from zero). ``T(0) = 65536`` gives
+   ``B = A`` exactly.
+3. ``F[q2 + 4 q1] = sum over n1 of B[n1][q2] * (-j)^(n1 q1)``, exact (23 bits).
+4. ``X_q = n16(F[q], 4)``.
+
+The twiddle table has nine distinct values for ``p`` in 0 to 9 (``p = n1 q2``).
+
+Basis generator and terms
+-------------------------
+
+Each lane has a subband ``k``, and for each of its three products ``j`` a pair
+``(a_j, b_j)`` and a right shift ``s_j`` (0 to 63). The third index follows as
+``c_j = (a_j + b_j - k) mod 16``. The six basis terms of frame ``m`` are
+
+* ``b_0 = n14(X_k, 2)``, ``b_1 = n14(X_(k-1 mod 16), 2)``,
+  ``b_2 = n14(X_(k+1 mod 16), 2)``, formed in the lane,
+* ``b_(3+j) = n14(X_(a_j) X_(b_j) conj(X_(c_j)), s_j)``, formed in the basis
+  generator, with the triple product exact (up to 50 bits).
+
+The shift keeps the products within 14 bits over the downlink's level range.
+A shift of about ``3 L - 13`` suits subbands whose peaks reach ``2^L``
+(26 at -12 dBFS, 17 at -30 dBFS).
+
+Lane arithmetic
+---------------
+
+Coefficient ``i = 4t + l`` (term ``t`` 0 to 5, tap ``l`` 0 to 3) multiplies
+``x_i(n) = b_t(n - l)``, where ``n`` counts frames. A lane's step for frame
+``n``, with ``w_i`` its coefficients (18-bit, 12 fractional bits against the
+receive scale) and ``d = D_k(n)`` its receive subband:
+
+1. ``y = sum of w_i x_i(n)``, ``c = sum of conj(x_i(n-1)) x_i(n)`` and
+   ``p = sum of |x_i(n)|^2``, exact in 40 bits.
+2. ``e = n16(d * 2^10 - y, 10)``. The cleaned subband sample is ``e``.
+3. Request ``1/(p + delta)``. The answer ``(r_E, E_E)`` is kept for the next
+   frame.
+4. ``alpha = n18(c * r_prev, E_prev + 2)`` with 16 fractional bits, where
+   ``(r_prev, E_prev)`` is the answer kept from the previous frame. In the
+   first step after a start ``alpha = 0``.
+5. ``z_i = n14(x_i(n) * 2^16 - alpha * x_i(n-1), 16)`` and
+   ``q = sum of |z_i|^2``. Each ``z_i`` is written into the bank.
+6. Request ``mu/(q + delta)``. The answer is a normalized step ``s`` and an
+   exponent ``E_R``.
+7. ``g = n18(e * s, 16)``.
+8. ``w_i = sat18(w_i + n18(g * conj(z_i), max(E_R - 9, 0)))`` for every
+   ``i``, using ``z_i`` as read back from the bank. With the adapt bit clear
+   the coefficients are left as they are, and steps 1 to 7 still run.
+
+``delta`` is the REGULARIZATION register (unsigned 32 bits) and ``mu`` the
+STEP register (unsigned, 17 bits, 16 fractional). With ``delta`` below 512
+the step is smaller than the normalized one, because of the floor of
+``max(E_R - 9, 0)``. The model shows the residual falling at both downlink
+levels of its test cases.
+
+Reciprocal
+----------
+
+``u_recip`` takes the lane's ``p`` or ``q`` (33 bits unsigned), forms
+``v = p + delta`` (or ``q + delta``) and returns a mantissa and exponent with
+``1/v`` close to ``r * 2^(-18 - E)``:
+
+1. If ``v = 0``, take ``v = 1``. ``E = floor(log2 v)`` (0 to 33).
+2. ``f = usat18(rne(v * 2^17, E))`` for ``E >= 17`` and ``v * 2^(17 - E)``
+   otherwise, so ``f`` lies in ``[2^17, 2^18 - 1]``.
+3. Seed ``y = S[(f >> 12) & 31]`` with ``S[i] = round(2^24 / (65 + 2i))``
+   (none is a tie).
+4. Two Newton-Raphson steps, each:
+   ``t = f * y`` (36 bits), ``u = 2^36 - t`` (0 if negative),
+   ``u' = usat18(rne(u, 18))``, ``y = usat18(rne(y * u', 17))``.
+5. For a request of kind E the answer is ``r = y``. For kind R it is the
+   normalized step ``s = usat18(rne(mu * y, 17))``. Both return ``E``.
+
+Every stage uses the ``mu`` and ``delta`` shadowed at the step start, so both
+requests of one lane step see one value.
+
+Synthesis filterbank
+--------------------
+
+For frame ``m`` synthesis takes ``Y_q = e`` of the lowest enabled lane that
+maps ``q``, and ``Y_q = D_q`` where no enabled lane does. The IFFT uses the
+same two passes with ``+j`` in place of ``-j`` and ``conj(T)`` in place of
+``T``, exact in the first pass (18 bits), ``n18(., 16)`` after the twiddle and
+exact after the second pass (20 bits), and gives
+``V_i(m) = n16(F'[i], 4)`` for ``i = 0..15``. ``V`` is kept in the ring.
+
+Output group ``m`` holds the 16 output samples ``out(16m + 15)`` to
+``out(16m + 30)``, which are the first that need ``V(m)``:
+
+    G_m[i] = n16( sum over k = 0..7 of h(16k + i) * V_((i-1) mod 16)(m - k), 12 )
+
+for ``i = 0..15``, where ``V`` of frames before the start is zero. The
+analysis and synthesis pair approximates a delay of 127 samples, the group
+delay of the two prototypes. A critically sampled pair leaves some aliasing
+at subband edges, which the neighbour terms of each lane also see.
+
+Frame schedule
+--------------
+
+``u_seq`` counts the frame cycle ``fc`` (0 to 191). ``fc = 12j + ph``, where
+``ph = 0`` is the cycle in which the registered RX beat of slot ``j`` is due.
+All cycles below are ``fc`` values at a unit's output register, and a unit
+that receives a bus registers it once at its input.
+
+Frame ``m`` is accepted in one frame and processed in the next (the
+processing frame, ``P = m + 1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle (fc)
+     - Frame
+   * - stream sample of slot ``j`` committed to both filterbanks
+     - ``12j + 5``
+     - m
+   * - analysis branch ``j`` (ring write at ``12j + 6``, eight reads from ``12j + 7``)
+     - ``12j + 6`` on
+     - m
+   * - TX and RX subband buses, subband ``q``
+     - ``40 + q``
+     - P
+   * - product ``j`` of lane ``i`` on the product bus
+     - ``68 + 3i + j``
+     - P
+   * - step start of lane ``i`` (``L_i``)
+     - ``72 + 8i``
+     - P
+   * - shadow of STEP, REGULARIZATION and adapt
+     - ``72``
+     - P
+   * - E request of lane ``i``
+     - ``L_i + 48``
+     - P
+   * - cleaned sample ``e`` of lane ``i``
+     - ``L_i + 52``
+     - P
+   * - R request of lane ``i``
+     - ``L_i + 92``
+     - P (lane 5: next frame)
+   * - reciprocal answer at the lane's input
+     - request + 22
+     -
+   * - synthesis IFFT start
+     - ``170``
+     - P
+   * - output beat ``i`` of group ``m`` on ``rxout``
+     - ``48 + 12i`` (crossing into P + 2 from i = 12)
+     - P + 1
+
+E requests of all lanes fall on ``fc = 0 mod 8`` and R requests on
+``fc = 4 mod 8``, and the lanes are 8 cycles apart, so no two requests meet
+for any ``LANES`` from 2 to 6. The request bus has one register on its way
+to ``u_recip`` and the answer one register on its way back. ``u_recip`` has a
+fixed latency of exactly 20 cycles, so an answer reaches the lane 22 cycles
+after the request. Each further register between a lane and ``u_recip``
+costs two cycles of the step budget.
+
+Lane step
+~~~~~~~~~
+
+Cycles are counted from the lane's step start ``L``. The sub-phases are the
+lane's own choice, within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles from L
+   * - A
+     - write the six new terms into the history
+     - 0 to 7
+   * - F
+     - read the four older entries of each term (n-1 to n-4), 24 reads, and
+       the 24 coefficients; sum y, c and p
+     - 7 to 44
+   * - E
+     - e, E request at L + 48, e out at L + 52
+     - 42 to 52
+   * - Z
+     - the same 24 history reads; alpha, z written into the bank, q summed
+     - 46 to 90
+   * - R
+     - R request at L + 92, answer at L + 114
+     - 92 to 114
+   * - U
+     - g, then one bank read and one masked write a coefficient
+     - 114 to 160
+   * - quiet
+     - no bank access; register reads of the coefficient window are served here
+     - 160 to 191
+
+The adaptation step of frame ``n`` runs from the first read of its filter
+pass (L + 7) to its last coefficient write, at most L + 160, so 153 cycles
+at most against the 192 allowed. It ends before the filter pass of frame
+``n + 1``, which starts at ``L + 199``. The lane writes the bank only in Z and
+U, and reads it only in F and U, so the quiet window has both ports free.
+
+Latency
+~~~~~~~
+
+The latency is defined on the signal. Output sample ``out(t)`` approximates
+``s(t - 127)``, so the latency is 127 sample periods (1,524 cycles) plus the
+pipeline delay ``D`` from the RX beat of sample ``16m + 15`` to the output beat
+of ``out(16m + 15)``. With the RX pin one register ahead of ``fc`` and the
+output beat at fc 48 of frame ``m + 2``, ``D = 384 + 48 - 179 = 253`` cycles and
+the latency is 1,777 cycles, against 2,200 allowed. The testbench measures it
+on every output beat ``k`` as the cycle of that beat less the cycle of RX beat
+``15 + k`` (both counted at the pins from the first accepted RX beat), plus
+1,524.
+
+Sequencer
+---------
+
+``u_seq`` runs these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Leaves for
+   * - RESET_CLEAR
+     - clear sweep after a compute reset
+     - IDLE, and sets STATUS.init_done
+   * - IDLE
+     - STATUS.idle set; taps and lane words may be written
+     - CLEAR when CTRL.run is 1
+   * - CLEAR
+     - clear sweep (256 cycles)
+     - ARM
+   * - ARM
+     - TX beats are captured; the first RX beat at least 6 cycles after
+       entry sets the grid (``fc = 0``, frame 0)
+     - RUN
+   * - RUN
+     - frames accepted; run is sampled at fc 185 of every frame
+     - DRAIN, after the frame in which run was seen at 0
+   * - DRAIN
+     - no beats accepted; frames in flight finish
+     - IDLE, at the end of the fourth frame after the last accepted one
+
+The clear sweep writes zero to every address of both rings, every history
+and every bank of every lane, enabled or not, over 256 cycles
+(``clr_addr`` 0 to 255; 64-word memories take addresses 0 to 63). Tap
+memories keep their contents. A run bit set again during DRAIN is held in
+CTRL and starts a new CLEAR once IDLE is reached, so a stop always
+completes and a start is never lost.
+
+ARM waits at least 6 cycles before an RX beat may set the grid, so that the
+TX window of the first RX beat (6 cycles before it to 5 after) was open in
+full. RX beats earlier than that are ignored and set no status bit.
+
+Stream capture
+--------------
+
+Each filterbank's capture stage registers its stream at the pin. In a slot's
+window (``fc`` from ``12j - 6`` to ``12j + 5``) a beat is held; at ``12j + 5``
+the held beat is committed, or zero if the window had none. A missing beat
+sets the stream's missing bit, and a second beat in one window replaces the
+first and sets the stream's extra bit. An RX beat whose registered copy
+falls on any ``ph`` other than 0 also sets the RX extra bit. Before the grid
+is set, only the first window is judged. Beats are not captured outside
+ARM, RUN up to the stop, and never in reset.
+
+Clear, reset and clock gating
+-----------------------------
+
+Flops use synchronous reset, because ASAP7's scan flops have none. Each reset
+pin is asserted asynchronously through its synchronizer and released after
+two clock edges. Macros have no reset, so the sequencer runs a clear sweep
+after every compute reset and every start.
+
+* ``rst_n`` resets the compute domain: the sequencer, the register file
+  (CTRL, STEP, REGULARIZATION, lane words, STATUS), the filterbanks' and
+  lanes' control, and the basis generator and reciprocal pipelines.
+* ``rst_reg_n`` resets ``u_regport`` and the compute half of the register
+  handshake (request synchronizer, acknowledge, read-data hold), through its
+  own synchronizer into ``clk``. ``rst_n`` never resets that half.
+
+Each lane and each filterbank has its own clock gate (``clock_gate`` wrapper
+around the kit's ICG, test enable tied to ``scan_en``). A lane's gate is open
+while the lane is enabled and the block is not idle, and also during compute
+reset, the clear sweep and any register access to that lane, so that reset,
+clear and readback always reach a disabled lane. A filterbank's gate is open
+while the block is not idle, and during reset, the clear sweep and its tap
+accesses.
+
+Minimum reset lengths follow from the synchronizers and the gates:
+
+* ``rst_n``: 16 ``clk`` cycles. Two edges pass the synchronizer, two open the
+  clock gates through their enable register and latch, two carry the reset
+  through its distribution registers, and the rest is margin.
+* ``rst_reg_n``: 4 ``clk_reg`` cycles (40 ns). That covers the two-edge
+  synchronizer in ``clk_reg`` and, in ``clk``, the two-edge synchronizer of the
+  compute half and its distribution register (about 5 ns).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Wrapper
+     - Count
+     - Use
+   * - fakeregfile_64x64
+     - ``sram_1r1w_64x64``
+     - one a lane
+     - word i (0 to 23) holds w_i I [63:46], w_i Q [45:28], z_i I [27:14], z_i Q [13:0]
+   * - fakeram7_64x28
+     - ``sram_sp_64x28``
+     - one a lane
+     - history, term t at addresses 8t to 8t + 7, frame n at 8t + (n mod 8), I [27:14], Q [13:0]
+   * - fakeram7_256x32
+     - ``sram_sp_256x32``
+     - one a filterbank
+     - analysis: sample t at address t mod 256; synthesis: V_i(m) at 16 (m mod 16) + i; I [31:16], Q [15:0]
+   * - fakeram7_64x21
+     - ``sram_sp_64x21``
+     - one a filterbank
+     - prototype taps h(0) to h(63)
+
+With four lanes that makes 14 macros. Each wrapper registers every macro
+input (no logic between that register and the pin) and registers the read
+data, so a read issued in cycle ``c`` returns its data in cycle ``c + 3``. The
+macros need 50 ps of hold, and the hold buffers leave no room for logic on
+those paths. The kit gives only typical-only abstracts, so macro timing takes
+a 10% derate and every figure that rests on them is an estimate.
+
+The project's own macro models (``rtl/macro/``) have the kit's pin names. A
+read and a write of one address in one cycle of the 1R1W bank return
+unknown data in the model. The lanes never do that, because register reads
+of the bank are served only in the quiet window.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 0.678 ns (1,474.56 MHz)
+     - 10 ns
+   * - ``clk_reg``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Setup is timed at SS 0.63 V 100 C and hold at SS and FF, with 5% derate early
+and late, 20 ps setup and 8 ps hold uncertainty on ``clk`` (300 ps setup on
+``clk_reg``). In ``shift`` ``scan_en`` is 1. Full scan has 8 chains within 5% of
+each other. Scan flops are SDFH (QN only, so chains invert), and chains that
+cross from ``clk_reg`` to ``clk`` get a lockup latch.
+
+Unit interfaces
+---------------
+
+Buses between units are registered at the source's output and once more at
+each receiver's input. A bus that several units drive is the OR of their
+outputs, and a unit drives 0 when it has nothing to send. All units run on
+``clk`` or on their own gated copy of it, and take a synchronous active-high
+reset ``rst`` from the top's reset distribution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``fc``
+     - 8
+     - ``u_seq``
+     - all
+     - frame cycle, 0 to 191, running from the grid on (held at 0 otherwise)
+   * - ``grid``
+     - 1
+     - ``u_seq``
+     - captures
+     - the grid is set (RUN and DRAIN)
+   * - ``accept``
+     - 1
+     - ``u_seq``
+     - captures
+     - beats are captured (ARM, and RUN up to the stop)
+   * - ``proc_frame``
+     - 1
+     - ``u_seq``
+     - all
+     - this frame processes the previous one, which was accepted
+   * - ``clr_active``, ``clr_addr``
+     - 1, 8
+     - ``u_seq``
+     - filterbanks, lanes
+     - clear sweep: write 0 at ``clr_addr`` (64-word memories use it when below 64)
+   * - ``sh_adapt``, ``sh_step``, ``sh_reg``
+     - 1, 17, 32
+     - ``u_seq``
+     - lanes, ``u_recip``
+     - adapt, STEP and REGULARIZATION shadowed at fc 72 of a processing frame
+   * - ``rx_beat``
+     - 1
+     - ``u_afb_rx``
+     - ``u_seq``
+     - registered ``rxin_tvalid``, for the grid
+   * - ``commit_valid``, ``commit_data``
+     - 1, 32
+     - capture
+     - its filterbank
+     - slot sample, at fc ``12j + 5`` while the grid is set and beats are accepted
+   * - ``sb_valid``, ``sb_idx``, ``sb_data``
+     - 1, 4, 32
+     - ``u_afb_tx``, ``u_afb_rx``
+     - lanes, ``u_basis``, ``u_sfb``
+     - subband ``sb_idx`` at fc ``40 + sb_idx`` of a processing frame
+   * - ``prod_valid``, ``prod_lane``, ``prod_term``, ``prod_data``
+     - 1, 3, 2, 28
+     - ``u_basis``
+     - lanes
+     - product term ``prod_term`` of lane ``prod_lane`` (I [27:14], Q [13:0]) at fc ``68 + 3i + j``
+   * - ``req_valid``, ``req_kind``, ``req_lane``, ``req_value``
+     - 1, 1, 3, 33
+     - lanes (OR)
+     - ``u_recip``
+     - kind 0 for E (``p``), 1 for R (``q``)
+   * - ``rsp_valid``, ``rsp_kind``, ``rsp_lane``, ``rsp_mant``, ``rsp_exp``
+     - 1, 1, 3, 18, 6
+     - ``u_recip``
+     - lanes
+     - answer, 20 cycles after ``u_recip``'s input register
+   * - ``clean_valid``, ``clean_idx``, ``clean_data``
+     - 1, 4, 32
+     - lanes (OR)
+     - ``u_sfb``
+     - ``e`` of an enabled lane for subband ``clean_idx``, at ``L_i + 52``
+   * - ``out_valid``, ``out_data``
+     - 1, 32
+     - ``u_sfb``
+     - pins
+     - output beat, from the edge register of ``u_sfb``
+   * - ``tap_req``, ``tap_we``, ``tap_addr``, ``tap_wdata``
+     - 1, 1, 6, 21
+     - ``u_regs``
+     - each filterbank
+     - one-cycle request, only while idle
+   * - ``tap_ack``, ``tap_rdata``
+     - 1, 21
+     - each filterbank
+     - ``u_regs``
+     - one-cycle answer
+   * - ``coef_req``, ``coef_addr``
+     - 1, 6
+     - ``u_regs``
+     - each lane
+     - one-cycle request for window word ``coef_addr``
+   * - ``coef_ack``, ``coef_rdata``
+     - 1, 32
+     - each lane
+     - ``u_regs``
+     - one-cycle answer; the lane holds the Q latch
+   * - ``step_valid``, ``step_cycles``
+     - 1, 8
+     - each lane
+     - ``u_regs``
+     - one-cycle pulse at the last coefficient write of a step, with the
+       cycles since the step's first filter-pass read (for STEP_CYCLES)
+   * - ``cfg_*``
+     - 
+     - ``u_regs``
+     - lanes, ``u_basis``
+     - LANE_MAP and LANE_SHIFT fields, static while not idle
+
+The lane's coefficient window is served in the quiet window, or at once
+when the lane is not in a step. The request bus carries the lane's own index
+in ``req_lane``, and a lane takes the answer whose ``rsp_lane`` is its own.
