@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second review of the plan added
+three cases (R2-1 to R2-3). Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Test
+names are the testbench runs (``+test=NAME``) and the model's self-test;
+runs are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The lag products of c = x(n-1)^H x(n) need b_t(n-4), but the sweep read
+       b_t(n) to b_t(n-3), so six of 24 products were missing (Z had the same
+       gap).
+     - serious
+     - The six new terms stay in registers, and the F and Z sweeps read n-1 to
+       n-4.
+     - model self-test (c against the direct inner product); ``workload``
+       bit-exact
+   * - DR-02
+     - Enable, subband and three (a, b, c) triples make 41 bits against 32-bit
+       data.
+     - serious
+     - Two words a lane; c = a + b - k mod 16 is derived (29 bits); the second
+       word holds the product shifts.
+     - ``registers`` (every field of every lane written and read)
+   * - DR-03
+     - A STEP write shadowed at the frame boundary reached a lane's R request
+       but not its E request.
+     - serious
+     - STEP, REGULARIZATION and adapt are shadowed at lane 0's step start
+       (fc 72), so both requests of a step see one value.
+     - ``step_change`` (writes at random cycles, bit-exact against either
+       outcome)
+   * - DR-04
+     - IM3 products of 16-bit subbands need about 34 bits of shift to fit 14
+       bits, so a subband at -30 dBFS rounds to zero.
+     - serious
+     - A right shift per product (LANE_SHIFT).
+     - model self-test (residual falls at -12 and -30 dBFS, products
+       non-zero); ``workload`` and ``low_level``
+   * - DR-05
+     - A disabled lane gated whole missed its reset, and a coefficient read of
+       it hung or returned an unclocked macro output.
+     - serious
+     - The lane's gate also opens during compute reset, the clear sweep and
+       any access to the lane. The sweep clears every lane.
+     - ``registers`` (disabled lane's window reads 0); four-state reset
+       simulation with lanes disabled
+   * - DR-06
+     - With no frame marker, the first accepted TX beat depended on the cycle
+       the clear ended, pairing TX m-2 with RX m on one start and RX m+1 on
+       another.
+     - serious
+     - RX sets the grid; each RX beat pairs with the TX beat from 6 cycles
+       before to 5 after it; a missing beat is zero and sets a sticky bit.
+     - ``starts`` (every slot phase, TX skew -6 to +5 and outside)
+   * - DR-07
+     - A run=0 write mid-frame lost or tore a tap write, and clearing adapt
+       stopped U part-way.
+     - serious
+     - Stop at a frame boundary, frames in flight finish, then STATUS.idle;
+       taps and lane words written only while idle, else cfg_err; adapt
+       shadowed at the step start.
+     - ``runstop`` (run cleared in many frame phases, tap write before idle)
+   * - DR-08
+     - A compute reset cleared the acknowledge and read data mid-read, and a
+       register-port reset let a write land with no acknowledge.
+     - serious
+     - The compute half of the handshake is reset only by ``rst_reg_n``
+       synchronized into ``clk``; ``rst_n`` only holds off new accesses; the
+       outcome of an access in flight is stated.
+     - ``resets`` (each reset in every cycle of a read and a write, an access
+       in the first cycle after each reset)
+   * - DR-09
+     - The per-stage logic budget was taken as 560 ps; with scan flop, derate,
+       uncertainty and skew it is about 490 ps.
+     - serious
+     - 490 ps per stage; multiplies cut after the partial products; stages
+       counted in the schedule.
+     - placed timing at SS (``runs/``), SLVT share and cell count recorded
+   * - DR-10
+     - An outline sized from synthesis area ends at 65 to 73% after hold
+       buffers and the clock tree.
+     - serious
+     - Rows set from a trial placement with those counted.
+     - utilization from the placed and routed layout (``runs/``)
+   * - DR-11
+     - The centre third held about 36,000 cells and six macros at 83% local
+       density, and the 42 um delay lines left a 31 um middle.
+     - serious
+     - Centre band sized from its contents (about 40% of the width), delay
+       lines at its outer x edges.
+     - placement density and global-route congestion maps (``runs/``)
+   * - DR-12
+     - Macro inputs have about 350 ps for logic once 50 ps of hold buffers are
+       in, and the U write path needs about 380 ps.
+     - serious
+     - Every macro input is driven straight from a register in its wrapper.
+     - setup at SS and hold at FF on every macro pin (``runs/``)
+   * - DR-13
+     - With both request kinds on one 8-cycle stagger, E and R requests of two
+       lanes meet when R - E is a multiple of 8.
+     - latent
+     - E requests on fc 0 mod 8, R requests on fc 4 mod 8, each held until its
+       slot.
+     - assertion of one request a cycle, and a short simulation at each
+       LANES from 2 to 6
+   * - R2-1
+     - A coefficient read in Z or U can meet the lane's write of the same bank
+       word, and the 1R1W macro's read data is then undefined.
+     - serious
+     - Register reads of the bank are served only in the lane's quiet window,
+       when neither bank port is used; the macro model returns unknown data
+       on a read and write of one address.
+     - coefficient reads while running in ``workload``; the model's X on
+       collision
+   * - R2-2
+     - Setting run again before idle either destroyed the frames in flight or
+       was never seen.
+     - serious
+     - A stop always completes; run set meanwhile is held in CTRL and starts a
+       new clear once idle. Run is sampled by the sequencer at fc 185, not at
+       the step start.
+     - ``runstop`` (run set again during the drain)
+   * - R2-3
+     - The first TX beat, just before the clear ended, was rejected while its
+       RX partner set the grid, so the first TX sample was zero and
+       tx_missing set.
+     - serious
+     - After the clear, TX beats are captured at once, and an RX beat may set
+       the grid only 6 cycles later, when its whole TX window was open.
+     - ``starts`` (first TX beat ahead of the first RX beat)
