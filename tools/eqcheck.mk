@@ -1,0 +1,49 @@
+EQ_NETLIST ?= $(NETLIST)
+EQ_DIR = $(BUILD)/eqcheck
+EQ_WALL_S ?= 3600
+
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))) \
+	$(foreach macro,fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32 fakeram7_64x21,$(EQ_LIB_DIR)/$(macro).lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))
+
+.PHONY: eqcheck
+.SECONDEXPANSION:
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with every input one level below.
+eqcheck: $$(EQ_NETLIST) $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top driftwood_sic $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+		> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/eq_strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'driftwood_sic'" \
+		"verilog_design2_top: 'driftwood_sic'" \
+		"liberty_files: [$(EQ_LIST)]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'clk_reg']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: $(EQ_WALL_S)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
+
+clean::
+	rm -rf $(EQ_DIR)
