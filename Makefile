@@ -1,0 +1,38 @@
+BUILD ?= build
+THREADS ?= 4
+LANES ?=
+
+NETLIST = $(BUILD)/synth/driftwood_sic.v
+PLACED_DEF ?= $(BUILD)/layout/placed.def
+SIGNOFF_CONFIG = signoff/driftwood_sic.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all ci bench early signoff clean
+
+all: synth layout eqcheck signoff
+
+include $(wildcard tools/*.mk)
+
+# SIGN-OFF
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# The placed layout is judged once it exists, else the synthesized netlist.
+early: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(or $(wildcard $(PLACED_DEF)),$(NETLIST)) --out $(BUILD)/signoff-early
+
+signoff: $(NETLIST) layout
+	signoff run $(SIGNOFF_CONFIG)
+
+# CI
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) layout-check
+	$(MAKE) eqcheck
+
+clean::
+	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff
