@@ -334,13 +334,14 @@ class SynthesisFilterbank:
         self.v = v
         for i in range(16):
             self.ring[16 * (m % 16) + i] = v[i]
+        # Sample i of a group takes V_i, which makes the pair a delay of 127 samples.
         group = []
         for i in range(16):
             acc_re = 0
             acc_im = 0
             for k in range(8):
                 h = tap(self.taps, 16 * k + i)
-                value = self.ring[16 * ((m - k) % 16) + (i - 1) % 16] if m - k >= 0 else (0, 0)
+                value = self.ring[16 * ((m - k) % 16) + i] if m - k >= 0 else (0, 0)
                 acc_re += h * value[0]
                 acc_im += h * value[1]
             group.append(narrow((acc_re, acc_im), 16, 12))
@@ -597,11 +598,74 @@ def check_recip(rng):
     return worst < 2.0 ** -15
 
 
+def configured_block(lanes, step, regularization, adapt=True):
+    """Block with the scene prototype in all three filterbanks and the given lanes."""
+    import scene
+    taps = scene.prototype()
+    block = Block(4)
+    for n in range(64):
+        for base in (TAPS_TX, TAPS_RX, TAPS_SYN):
+            block.write(base + n, taps[n] & 0xFFFFFFFF)
+    for index, (enable, k, pairs, shifts) in enumerate(lanes):
+        block.write(LANE_BASE + 2 * index, lane_map_word(enable, k, pairs))
+        block.write(LANE_BASE + 2 * index + 1, lane_shift_word(shifts))
+    block.write(STEP, step)
+    block.write(REGULARIZATION, regularization)
+    block.write(CTRL, 2 if adapt else 0)
+    return block
+
+
+def check_pair(rng):
+    """Compare the output of the filterbank pair with the input delayed by 127 samples."""
+    import scene
+    frames = 32
+    signal = scene.multicarrier(rng, 16 * frames, range(16), 0.6, scene.dbfs(-15.0))
+    samples = scene.to_samples(signal)
+    block = configured_block([(False, 0, [(0, 0)] * 3, [0] * 3)] * 4, 0, 0)
+    out = block.run(samples + samples, samples + samples)["out"]
+    error = 0
+    total = 0
+    for index, value in enumerate(out):
+        t = index + 15
+        if t >= 16 * frames:
+            reference = samples[(t - 127) % (16 * frames)]
+            error += power(csub(value, reference))
+            total += power(reference)
+    snr = 10 * math.log10(total / max(error, 1))
+    print(f"filterbank pair against the input delayed by 127 samples: {snr:.1f} dB (limit 30 dB)")
+    return snr >= 30
+
+
+def check_convergence(rng):
+    """Run the uplink lanes at -12 and -30 dBFS and require 10 dB less residual in every lane."""
+    import scene
+    frames = 64
+    window = frames // 4
+    passed = True
+    for seed, level in ((11, -12.0), (12, -30.0)):
+        tx, rx = scene.leakage(seed, frames, level)
+        shift = scene.product_shift(tx, scene.prototype())
+        lanes = [(True, k, pairs, shifts) for k, pairs, shifts in scene.uplink_lanes(shift)]
+        log = configured_block(lanes, 0x8000, 0x1000).run(tx, rx, record=True)["log"]
+        figures = []
+        for index, lane in enumerate(lanes):
+            d = sum(power(entry["steps"][index]["d"]) for entry in log[-window:])
+            e = sum(power(entry["steps"][index]["e"]) for entry in log[-window:])
+            peak = max(max(abs(part) for term in entry["steps"][index]["b"][3:] for part in term)
+                       for entry in log)
+            reduction = 10 * math.log10(d / max(e, 1))
+            figures.append(f"k {lane[1]} {reduction:.1f} dB (product peak {peak})")
+            passed = passed and reduction >= 10 and peak >= 256
+        print(f"residual reduction at {level:.0f} dBFS, shift {shift}, last {window} of {frames} frames: "
+              + ", ".join(figures) + " (limits 10 dB, product peak 256)")
+    return passed
+
+
 def selftest():
     """Run every self-check and return the number of failures."""
     import random
     rng = random.Random(20240611)
-    checks = [check_lag_product, check_fft, check_recip]
+    checks = [check_lag_product, check_fft, check_recip, check_pair, check_convergence]
     failures = 0
     for check in checks:
         if not check(rng):
