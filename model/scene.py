@@ -1,5 +1,3 @@
-"""Prototype taps and the leakage scene behind the reference model's test cases."""
-
 import math
 import random
 
