@@ -131,7 +131,7 @@ fractional bits. The FFT is radix 4 in two passes, with ``j = n1 + 4 n2`` and
 3. ``F[q2 + 4 q1] = sum over n1 of B[n1][q2] * (-j)^(n1 q1)``, exact (23 bits).
 4. ``X_q = n16(F[q], 4)``.
 
-The twiddle table has nine distinct values for ``p`` in 0 to 9 (``p = n1 q2``).
+The twiddle ``p = n1 q2`` takes the seven values 0, 1, 2, 3, 4, 6 and 9.
 
 Basis generator and terms
 -------------------------
@@ -146,8 +146,10 @@ Each lane has a subband ``k``, and for each of its three products ``j`` a pair
   generator, with the triple product exact (up to 50 bits).
 
 The shift keeps the products within 14 bits over the downlink's level range.
-A shift of about ``3 L - 13`` suits subbands whose peaks reach ``2^L``
-(26 at -12 dBFS, 17 at -30 dBFS).
+A shift of ``3 L - 13`` suits downlink subbands whose largest I or Q part
+has ``L`` bits (29 at -12 dBFS and 20 at -30 dBFS in the model's cases). A
+smaller shift raises the rounding floor of the coefficient update, so the
+residual falls less.
 
 Lane arithmetic
 ---------------
@@ -199,7 +201,10 @@ Reciprocal
    normalized step ``s = usat18(rne(mu * y, 17))``. Both return ``E``.
 
 Every stage uses the ``mu`` and ``delta`` shadowed at the step start, so both
-requests of one lane step see one value.
+requests of one lane step see one value. With six lanes, lane 5's R request
+(fc 12) and update (to fc 80) run into the next frame, past its shadow load
+at fc 72, so each lane keeps its own copy of the adapt bit taken at its step
+start.
 
 Synthesis filterbank
 --------------------
@@ -214,7 +219,7 @@ exact after the second pass (20 bits), and gives
 Output group ``m`` holds the 16 output samples ``out(16m + 15)`` to
 ``out(16m + 30)``, which are the first that need ``V(m)``:
 
-    G_m[i] = n16( sum over k = 0..7 of h(16k + i) * V_((i-1) mod 16)(m - k), 12 )
+    G_m[i] = n16( sum over k = 0..7 of h(16k + i) * V_i(m - k), 12 )
 
 for ``i = 0..15``, where ``V`` of frames before the start is zero. The
 analysis and synthesis pair approximates a delay of 127 samples, the group
