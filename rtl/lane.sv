@@ -101,10 +101,10 @@ module lane #(
     return (floor_part == 14'h1FFF) ? floor_part : floor_part + 14'(up);
   endfunction
 
-  function automatic logic signed [32:0] joined(input logic signed [24:0] high, input logic signed [24:0] low,
+  function automatic logic signed [32:0] joined(input logic signed [22:0] high, input logic signed [22:0] low,
                                                 input logic negate);
     logic signed [32:0] value;
-    value = (33'(high) <<< 7) + 33'(low);
+    value = (33'(high) <<< 9) + 33'(low);
     return negate ? -value : value;
   endfunction
 
@@ -609,16 +609,16 @@ module lane #(
   end
 
   // FILTER MAC, STAGES 2 TO 4
-  // Each real product is split on the 14-bit operand into a signed upper and
-  // an unsigned lower half of seven bits.
-  logic signed [24:0] fmac_s2_ac_hi;
-  logic signed [24:0] fmac_s2_ac_lo;
-  logic signed [24:0] fmac_s2_bd_hi;
-  logic signed [24:0] fmac_s2_bd_lo;
-  logic signed [24:0] fmac_s2_ad_hi;
-  logic signed [24:0] fmac_s2_ad_lo;
-  logic signed [24:0] fmac_s2_bc_hi;
-  logic signed [24:0] fmac_s2_bc_lo;
+  // Each real product is split on the 18-bit operand into a signed upper and
+  // an unsigned lower half of nine bits.
+  logic signed [22:0] fmac_s2_ac_hi;
+  logic signed [22:0] fmac_s2_ac_lo;
+  logic signed [22:0] fmac_s2_bd_hi;
+  logic signed [22:0] fmac_s2_bd_lo;
+  logic signed [22:0] fmac_s2_ad_hi;
+  logic signed [22:0] fmac_s2_ad_lo;
+  logic signed [22:0] fmac_s2_bc_hi;
+  logic signed [22:0] fmac_s2_bc_lo;
   logic [3:0]         fmac_s2_neg;
   logic signed [32:0] fmac_s3_prod_re;
   logic signed [32:0] fmac_s3_prod_im;
@@ -630,14 +630,14 @@ module lane #(
   logic signed [50:0] fmac_base_im;
 
   always_ff @(posedge clk) begin
-    fmac_s2_ac_hi <= fmac_s1_w_re * $signed(fmac_s1_x_re[13:7]);
-    fmac_s2_ac_lo <= fmac_s1_w_re * $signed({1'b0, fmac_s1_x_re[6:0]});
-    fmac_s2_bd_hi <= fmac_s1_w_im * $signed(fmac_s1_x_im[13:7]);
-    fmac_s2_bd_lo <= fmac_s1_w_im * $signed({1'b0, fmac_s1_x_im[6:0]});
-    fmac_s2_ad_hi <= fmac_s1_w_re * $signed(fmac_s1_x_im[13:7]);
-    fmac_s2_ad_lo <= fmac_s1_w_re * $signed({1'b0, fmac_s1_x_im[6:0]});
-    fmac_s2_bc_hi <= fmac_s1_w_im * $signed(fmac_s1_x_re[13:7]);
-    fmac_s2_bc_lo <= fmac_s1_w_im * $signed({1'b0, fmac_s1_x_re[6:0]});
+    fmac_s2_ac_hi <= fmac_s1_x_re * $signed(fmac_s1_w_re[17:9]);
+    fmac_s2_ac_lo <= fmac_s1_x_re * $signed({1'b0, fmac_s1_w_re[8:0]});
+    fmac_s2_bd_hi <= fmac_s1_x_im * $signed(fmac_s1_w_im[17:9]);
+    fmac_s2_bd_lo <= fmac_s1_x_im * $signed({1'b0, fmac_s1_w_im[8:0]});
+    fmac_s2_ad_hi <= fmac_s1_x_im * $signed(fmac_s1_w_re[17:9]);
+    fmac_s2_ad_lo <= fmac_s1_x_im * $signed({1'b0, fmac_s1_w_re[8:0]});
+    fmac_s2_bc_hi <= fmac_s1_x_re * $signed(fmac_s1_w_im[17:9]);
+    fmac_s2_bc_lo <= fmac_s1_x_re * $signed({1'b0, fmac_s1_w_im[8:0]});
     fmac_s2_neg <= fmac_s1_neg;
   end
 
@@ -723,15 +723,18 @@ module lane #(
     end
 
   // POWER MAC
-  // p = sum of |x_i(n)|^2 in F and q = sum of |z_i|^2 in Z.
+  // p = sum of |x_i(n)|^2 in F and q = sum of |z_i|^2 in Z. Each square of
+  // x = h * 2^7 + l is formed as h^2 * 2^14 + h * l * 2^8 + l^2.
   logic signed [13:0] z_re;
   logic signed [13:0] z_im;
   logic signed [13:0] square_re;
   logic signed [13:0] square_im;
-  logic signed [20:0] pmac_s2_re_hi;
-  logic signed [20:0] pmac_s2_re_lo;
-  logic signed [20:0] pmac_s2_im_hi;
-  logic signed [20:0] pmac_s2_im_lo;
+  logic [12:0]        pmac_s2_re_hh;
+  logic signed [13:0] pmac_s2_re_hl;
+  logic [13:0]        pmac_s2_re_ll;
+  logic [12:0]        pmac_s2_im_hh;
+  logic signed [13:0] pmac_s2_im_hl;
+  logic [13:0]        pmac_s2_im_ll;
   logic [27:0]        pmac_s3_sum;
   logic [31:0]        pmac_s4_acc;
   logic [27:0]        power_sum;
@@ -740,13 +743,16 @@ module lane #(
   assign square_im = square_z ? z_im : cmac_s1_now_im;
 
   always_ff @(posedge clk) begin
-    pmac_s2_re_hi <= square_re * $signed(square_re[13:7]);
-    pmac_s2_re_lo <= square_re * $signed({1'b0, square_re[6:0]});
-    pmac_s2_im_hi <= square_im * $signed(square_im[13:7]);
-    pmac_s2_im_lo <= square_im * $signed({1'b0, square_im[6:0]});
+    pmac_s2_re_hh <= 13'($signed(square_re[13:7]) * $signed(square_re[13:7]));
+    pmac_s2_re_hl <= $signed(square_re[13:7]) * $signed({1'b0, square_re[6:0]});
+    pmac_s2_re_ll <= square_re[6:0] * square_re[6:0];
+    pmac_s2_im_hh <= 13'($signed(square_im[13:7]) * $signed(square_im[13:7]));
+    pmac_s2_im_hl <= $signed(square_im[13:7]) * $signed({1'b0, square_im[6:0]});
+    pmac_s2_im_ll <= square_im[6:0] * square_im[6:0];
   end
 
-  assign power_sum = 28'(joined_lag(pmac_s2_re_hi, pmac_s2_re_lo, 1'b0) + joined_lag(pmac_s2_im_hi, pmac_s2_im_lo, 1'b0));
+  assign power_sum = (28'(pmac_s2_re_hh) << 14) + 28'($signed({pmac_s2_re_hl, 8'd0})) + 28'(pmac_s2_re_ll)
+                   + (28'(pmac_s2_im_hh) << 14) + 28'($signed({pmac_s2_im_hl, 8'd0})) + 28'(pmac_s2_im_ll);
 
   always_ff @(posedge clk) begin
     pmac_s3_sum <= power_sum;
