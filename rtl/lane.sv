@@ -44,21 +44,24 @@ module lane #(
   // STEP SCHEDULE
   // Cycles count from the step start L. A memory read issued in cycle c has
   // its data in c + 3, and the multiplier takes three more cycles to a product.
+  // The last tap of F comes two slots before its end, so y and p are complete
+  // in F_DONE, the cycle before the E request.
   localparam int STEP_FC  = 72 + 8 * INDEX;
   localparam int TAPS     = 24;
   localparam int A_LAST   = 5;
   localparam int F_READ   = 7;
+  localparam int F_SLOTS  = 36;
   localparam int F_DATA   = F_READ + 3;
-  localparam int F_SUM    = F_DATA + 3;
-  localparam int F_DONE   = F_SUM + TAPS;
+  localparam int F_DONE   = F_DATA + F_SLOTS + 1;
+  localparam int LAG_DONE = F_DATA + F_SLOTS + 3;
   localparam int E_LOAD   = F_DONE + 1;
-  localparam int A_PASS   = F_DONE;
+  localparam int A_PASS   = LAG_DONE;
   localparam int A_SUM    = A_PASS + 3;
   localparam int A_DONE   = A_SUM + 4;
   localparam int A_LOAD   = A_DONE + 1;
   localparam int E_REQ    = 48;
   localparam int CLEAN    = 52;
-  localparam int Z_READ   = 46;
+  localparam int Z_READ   = A_LOAD - 3;
   localparam int Z_DATA   = Z_READ + 3;
   localparam int Z_SUM    = Z_DATA + 3;
   localparam int Z_WRITE  = Z_SUM + 2;
@@ -81,6 +84,7 @@ module lane #(
   localparam logic [3:0] SIGNS_PLAIN     = 4'b0100;
   localparam logic [3:0] SIGNS_NEGATED   = 4'b1011;
   localparam logic [3:0] SIGNS_CONJUGATE = 4'b0010;
+  localparam logic [3:0] SIGNS_CONJ_NEG  = 4'b1101;
 
   typedef struct packed {
     logic        over;
@@ -105,13 +109,6 @@ module lane #(
                                                 input logic negate);
     logic signed [32:0] value;
     value = (33'(high) <<< 9) + 33'(low);
-    return negate ? -value : value;
-  endfunction
-
-  function automatic logic signed [28:0] joined_lag(input logic signed [20:0] high, input logic signed [20:0] low,
-                                                    input logic negate);
-    logic signed [28:0] value;
-    value = (29'(high) <<< 7) + 29'(low);
     return negate ? -value : value;
   endfunction
 
@@ -281,6 +278,10 @@ module lane #(
   logic [4:0] read_index;
   logic [4:0] data_index;
   logic [4:0] write_index;
+  logic [2:0] read_slot;
+  logic [2:0] read_term;
+  logic [2:0] data_slot;
+  logic [2:0] data_term;
 
   assign step_start = cfg_enable_q && proc_frame_q && !clr_active_q && fc_q == 8'(STEP_FC - 2);
 
@@ -328,8 +329,6 @@ module lane #(
   logic f_data;
   logic z_data;
   logic u_data;
-  logic f_sum;
-  logic f_sum_first;
   logic a_pass;
   logic a_pass_high;
   logic g_pass;
@@ -361,8 +360,6 @@ module lane #(
       f_data <= 1'b0;
       z_data <= 1'b0;
       u_data <= 1'b0;
-      f_sum <= 1'b0;
-      f_sum_first <= 1'b0;
       a_pass <= 1'b0;
       a_pass_high <= 1'b0;
       g_pass <= 1'b0;
@@ -384,14 +381,12 @@ module lane #(
       final_w18 <= 1'b0;
     end else begin
       a_write <= step_go && in_span(step_next, 0, A_LAST);
-      f_read <= step_go && in_span(step_next, F_READ, F_READ + TAPS - 1);
+      f_read <= step_go && in_span(step_next, F_READ, F_READ + F_SLOTS - 1);
       z_read <= step_go && in_span(step_next, Z_READ, Z_READ + TAPS - 1);
       u_read <= step_go && in_span(step_next, U_READ, U_READ + TAPS - 1);
-      f_data <= step_go && in_span(step_next, F_DATA, F_DATA + TAPS - 1);
+      f_data <= step_go && in_span(step_next, F_DATA, F_DATA + F_SLOTS - 1);
       z_data <= step_go && in_span(step_next, Z_DATA, Z_DATA + TAPS - 1);
       u_data <= step_go && in_span(step_next, U_DATA, U_DATA + TAPS - 1);
-      f_sum <= step_go && in_span(step_next, F_SUM, F_SUM + TAPS - 1);
-      f_sum_first <= step_go && step_next == 8'(F_SUM);
       a_pass <= step_go && in_span(step_next, A_PASS, A_PASS + 3);
       a_pass_high <= step_go && in_span(step_next, A_PASS, A_PASS + 1);
       g_pass <= step_go && in_span(step_next, G_PASS, G_PASS + 1);
@@ -448,16 +443,32 @@ module lane #(
   end
 
   // MEMORY INDICES
+  // Each term takes six F slots: y for taps 1, 2, 3 and 0, then the lag
+  // product of x(n-4) and x(n-5), subtracted, and that of x(n) and x(n-1),
+  // added. Slots 0 to 4 read the history for n-1 to n-5 and slots 0 to 3 the
+  // bank for w. Z and U read 24 words in order.
   always_ff @(posedge clk) begin
     if (rst || step_start) begin
       read_index <= 5'd0;
       data_index <= 5'd0;
       write_index <= 5'd0;
+      read_slot <= 3'd0;
+      read_term <= 3'd0;
+      data_slot <= 3'd0;
+      data_term <= 3'd0;
     end else begin
-      if (f_read || z_read || u_read)
+      if (z_read || u_read)
         read_index <= (read_index == 5'(TAPS - 1)) ? 5'd0 : read_index + 5'd1;
-      if (f_data || z_data)
+      if (z_data)
         data_index <= (data_index == 5'(TAPS - 1)) ? 5'd0 : data_index + 5'd1;
+      if (f_read) begin
+        read_slot <= (read_slot == 3'd5) ? 3'd0 : read_slot + 3'd1;
+        read_term <= (read_slot == 3'd5) ? read_term + 3'd1 : read_term;
+      end
+      if (f_data) begin
+        data_slot <= (data_slot == 3'd5) ? 3'd0 : data_slot + 3'd1;
+        data_term <= (data_slot == 3'd5) ? data_term + 3'd1 : data_term;
+      end
       if (z_write || u_write)
         write_index <= (write_index == 5'(TAPS - 1)) ? 5'd0 : write_index + 5'd1;
     end
@@ -467,7 +478,7 @@ module lane #(
   logic [2:0]  term_select;
   logic [27:0] term_pick;
 
-  assign term_select = a_write ? step_cycle[2:0] : data_index[4:2];
+  assign term_select = a_write ? step_cycle[2:0] : f_data ? data_term : data_index[4:2];
 
   always_comb begin
     case (term_select)
@@ -488,10 +499,14 @@ module lane #(
   logic [27:0] hist_wdata;
   logic [27:0] hist_rdata;
   logic [27:0] hist_last;
-  logic [27:0] x_now;            // x_i(n)
+  logic [27:0] lag_hold;         // x(n-1) for the last slot of a term
+  logic [27:0] x_now;            // x_i(n) in Z
+  logic        f_tap;
+  logic        f_old;
+  logic        f_new;
 
   assign clear_word = clr_active_q && clr_addr_q[7:6] == 2'd0;
-  assign hist_ce = clear_word || a_write || f_read || z_read;
+  assign hist_ce = clear_word || a_write || (f_read && read_slot != 3'd5) || z_read;
   assign hist_we = clear_word || a_write;
   assign hist_wdata = clear_word ? 28'd0 : term_pick;
 
@@ -500,6 +515,8 @@ module lane #(
       hist_addr = clr_addr_q[5:0];
     else if (a_write)
       hist_addr = {step_cycle[2:0], frame};
+    else if (f_read)
+      hist_addr = {read_term, frame - 3'd1 - read_slot};
     else
       hist_addr = {read_index[4:2], frame - 3'd1 - 3'(read_index[1:0])};
   end
@@ -513,15 +530,22 @@ module lane #(
     .rdata (hist_rdata)
   );
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     hist_last <= hist_rdata;
+    if (f_data && data_slot == 3'd0)
+      lag_hold <= hist_rdata;
+  end
 
   assign x_now = (data_index[1:0] == 2'd0) ? term_pick : hist_last;
+  assign f_tap = f_data && data_slot < 3'd4;
+  assign f_old = f_data && data_slot == 3'd4;
+  assign f_new = f_data && data_slot == 3'd5;
 
   // COEFFICIENT BANK
   // Word i holds w_i I [63:46], w_i Q [45:28], z_i I [27:14], z_i Q [13:0].
   logic               coef_issue;
   logic [4:0]         coef_word;
+  logic [1:0]         f_tap_index;
   logic               bank_ren;
   logic               bank_wen;
   logic [5:0]         bank_raddr;
@@ -532,8 +556,17 @@ module lane #(
   logic signed [17:0] final_re;
   logic signed [17:0] final_im;
 
-  assign bank_ren = f_read || u_read || coef_issue;
-  assign bank_raddr = coef_issue ? {1'b0, coef_word} : {1'b0, read_index};
+  assign f_tap_index = (read_slot == 3'd3) ? 2'd0 : 2'(read_slot) + 2'd1;
+  assign bank_ren = (f_read && read_slot < 3'd4) || u_read || coef_issue;
+
+  always_comb begin
+    if (coef_issue)
+      bank_raddr = {1'b0, coef_word};
+    else if (f_read)
+      bank_raddr = {1'b0, read_term, f_tap_index};
+    else
+      bank_raddr = {1'b0, read_index};
+  end
   assign bank_wen = clear_word || z_write || (u_write && step_adapt);
   assign bank_waddr = clear_word ? clr_addr_q[5:0] : {1'b0, write_index};
   assign bank_wmask = clear_word ? {64{1'b1}} : z_write ? {36'd0, {28{1'b1}}} : {{36{1'b1}}, 28'd0};
@@ -551,18 +584,24 @@ module lane #(
   );
 
   // FILTER MAC, STAGE 1
-  // The coefficient register holds w in F, the chunks of c * r_prev, alpha
-  // through Z, e for g = e * s, and g through U.
+  // The coefficient register holds w or a lag operand in F, the chunks of
+  // c * r_prev, alpha through Z, e for g = e * s, and g through U.
   logic signed [17:0] fmac_s1_w_re;
   logic signed [17:0] fmac_s1_w_im;
   logic signed [13:0] fmac_s1_x_re;
   logic signed [13:0] fmac_s1_x_im;
   logic [3:0]         fmac_s1_neg;
-  logic signed [32:0] cmac_s4_acc_re;
-  logic signed [32:0] cmac_s4_acc_im;
+  logic               fmac_s1_tap;
+  logic               fmac_s1_lag;
+  logic               fmac_s1_first;
+  logic signed [32:0] fmac_s4_lag_re;
+  logic signed [32:0] fmac_s4_lag_im;
   logic signed [15:0] e_re;
   logic signed [15:0] e_im;
   logic [8:0]         digit;
+  logic [27:0]        tap_x;
+
+  assign tap_x = (data_slot == 3'd3) ? term_pick : hist_rdata;
 
   always_comb begin
     if (a_pass)
@@ -572,12 +611,18 @@ module lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (f_data) begin
+    if (f_tap) begin
       fmac_s1_w_re <= bank_rdata[63:46];
       fmac_s1_w_im <= bank_rdata[45:28];
+    end else if (f_old) begin
+      fmac_s1_w_re <= 18'($signed(hist_last[27:14]));
+      fmac_s1_w_im <= 18'($signed(hist_last[13:0]));
+    end else if (f_new) begin
+      fmac_s1_w_re <= 18'($signed(term_pick[27:14]));
+      fmac_s1_w_im <= 18'($signed(term_pick[13:0]));
     end else if (a_pass) begin
-      fmac_s1_w_re <= a_pass_high ? upper_digit(cmac_s4_acc_re[32:17]) : cmac_s4_acc_re[17:0];
-      fmac_s1_w_im <= a_pass_high ? upper_digit(cmac_s4_acc_im[32:17]) : cmac_s4_acc_im[17:0];
+      fmac_s1_w_re <= a_pass_high ? upper_digit(fmac_s4_lag_re[32:17]) : fmac_s4_lag_re[17:0];
+      fmac_s1_w_im <= a_pass_high ? upper_digit(fmac_s4_lag_im[32:17]) : fmac_s4_lag_im[17:0];
     end else if (g_pass) begin
       fmac_s1_w_re <= 18'(e_re);
       fmac_s1_w_im <= 18'(e_im);
@@ -586,12 +631,15 @@ module lane #(
       fmac_s1_w_im <= (a_load && first_step) ? 18'sd0 : final_im;
     end
 
-    if (f_data) begin
-      fmac_s1_x_re <= x_now[27:14];
-      fmac_s1_x_im <= x_now[13:0];
-    end else if (z_data) begin
+    if (f_tap) begin
+      fmac_s1_x_re <= tap_x[27:14];
+      fmac_s1_x_im <= tap_x[13:0];
+    end else if (f_old || z_data) begin
       fmac_s1_x_re <= hist_rdata[27:14];
       fmac_s1_x_im <= hist_rdata[13:0];
+    end else if (f_new) begin
+      fmac_s1_x_re <= lag_hold[27:14];
+      fmac_s1_x_im <= lag_hold[13:0];
     end else if (u_data) begin
       fmac_s1_x_re <= bank_rdata[27:14];
       fmac_s1_x_im <= bank_rdata[13:0];
@@ -600,12 +648,17 @@ module lane #(
       fmac_s1_x_im <= 14'sd0;
     end
 
-    if (u_data)
+    if (u_data || f_new)
       fmac_s1_neg <= SIGNS_CONJUGATE;
+    else if (f_old)
+      fmac_s1_neg <= SIGNS_CONJ_NEG;
     else if (a_pass || g_pass)
       fmac_s1_neg <= SIGNS_PLAIN;
     else
       fmac_s1_neg <= SIGNS_NEGATED;
+    fmac_s1_tap <= f_tap;
+    fmac_s1_lag <= f_old || f_new;
+    fmac_s1_first <= f_tap && data_slot == 3'd0 && data_term == 3'd0;
   end
 
   // FILTER MAC, STAGES 2 TO 4
@@ -620,14 +673,19 @@ module lane #(
   logic signed [22:0] fmac_s2_bc_hi;
   logic signed [22:0] fmac_s2_bc_lo;
   logic [3:0]         fmac_s2_neg;
+  logic               fmac_s2_tap;
+  logic               fmac_s2_lag;
+  logic               fmac_s2_first;
   logic signed [32:0] fmac_s3_prod_re;
   logic signed [32:0] fmac_s3_prod_im;
+  logic               fmac_s3_tap;
+  logic               fmac_s3_lag;
+  logic               fmac_s3_first;
   logic signed [50:0] fmac_s4_acc_re;
   logic signed [50:0] fmac_s4_acc_im;
-  logic signed [28:0] cmac_s3_prod_re;
-  logic signed [28:0] cmac_s3_prod_im;
   logic signed [50:0] fmac_base_re;
   logic signed [50:0] fmac_base_im;
+  logic [27:0]        now_delay [3];
 
   always_ff @(posedge clk) begin
     fmac_s2_ac_hi <= fmac_s1_x_re * $signed(fmac_s1_w_re[17:9]);
@@ -639,6 +697,9 @@ module lane #(
     fmac_s2_bc_hi <= fmac_s1_x_re * $signed(fmac_s1_w_im[17:9]);
     fmac_s2_bc_lo <= fmac_s1_x_re * $signed({1'b0, fmac_s1_w_im[8:0]});
     fmac_s2_neg <= fmac_s1_neg;
+    fmac_s2_tap <= fmac_s1_tap;
+    fmac_s2_lag <= fmac_s1_lag;
+    fmac_s2_first <= fmac_s1_first;
   end
 
   always_ff @(posedge clk) begin
@@ -646,17 +707,27 @@ module lane #(
                      + joined(fmac_s2_bd_hi, fmac_s2_bd_lo, fmac_s2_neg[2]);
     fmac_s3_prod_im <= joined(fmac_s2_ad_hi, fmac_s2_ad_lo, fmac_s2_neg[1])
                      + joined(fmac_s2_bc_hi, fmac_s2_bc_lo, fmac_s2_neg[0]);
+    fmac_s3_tap <= fmac_s2_tap;
+    fmac_s3_lag <= fmac_s2_lag;
+    fmac_s3_first <= fmac_s2_first;
+  end
+
+  // Z needs x_i(n) beside the product, three cycles after its data.
+  always_ff @(posedge clk) begin
+    now_delay[0] <= x_now;
+    now_delay[1] <= now_delay[0];
+    now_delay[2] <= now_delay[1];
   end
 
   // F sums d * 2^10 - y, the passes sum c * r_prev and e * s nine bits at a
   // time, and Z forms x_i(n) * 2^16 - alpha * x_i(n-1).
   always_comb begin
-    if (f_sum_first) begin
+    if (fmac_s3_first) begin
       fmac_base_re = 51'($signed(receive[15:0])) <<< 10;
       fmac_base_im = 51'($signed(receive[31:16])) <<< 10;
     end else if (z_sum) begin
-      fmac_base_re = 51'(cmac_s3_prod_re) <<< 16;
-      fmac_base_im = 51'(cmac_s3_prod_im) <<< 16;
+      fmac_base_re = 51'($signed(now_delay[2][27:14])) <<< 16;
+      fmac_base_im = 51'($signed(now_delay[2][13:0])) <<< 16;
     end else if (horner_first) begin
       fmac_base_re = 51'sd0;
       fmac_base_im = 51'sd0;
@@ -670,57 +741,25 @@ module lane #(
   end
 
   always_ff @(posedge clk)
-    if (f_sum || horner_sum || z_sum) begin
+    if (fmac_s3_tap || horner_sum || z_sum) begin
       fmac_s4_acc_re <= fmac_base_re + 51'(fmac_s3_prod_re);
       fmac_s4_acc_im <= fmac_base_im + 51'(fmac_s3_prod_im);
     end
 
-  // LAG MAC
-  // c = sum of conj(x_i(n-1)) x_i(n). In Z the lag multiplier carries x_i(n)
-  // alongside the filter MAC by multiplying it by one.
-  logic signed [13:0] cmac_s1_cur_re;
-  logic signed [13:0] cmac_s1_cur_im;
-  logic signed [13:0] cmac_s1_now_re;
-  logic signed [13:0] cmac_s1_now_im;
-  logic signed [20:0] cmac_s2_rr_hi;
-  logic signed [20:0] cmac_s2_rr_lo;
-  logic signed [20:0] cmac_s2_ii_hi;
-  logic signed [20:0] cmac_s2_ii_lo;
-  logic signed [20:0] cmac_s2_ri_hi;
-  logic signed [20:0] cmac_s2_ri_lo;
-  logic signed [20:0] cmac_s2_ir_hi;
-  logic signed [20:0] cmac_s2_ir_lo;
-
+  // LAG SUM
+  // c is kept as a running sum over the steps: each step adds the lag
+  // products that enter the four-tap window and subtracts those that leave
+  // it. The clear sweep zeroes it together with the history, so it always
+  // equals the sum over the 24 taps.
   always_ff @(posedge clk) begin
-    if (f_data || z_data) begin
-      cmac_s1_cur_re <= z_data ? 14'sd1 : hist_rdata[27:14];
-      cmac_s1_cur_im <= z_data ? 14'sd0 : hist_rdata[13:0];
-      cmac_s1_now_re <= x_now[27:14];
-      cmac_s1_now_im <= x_now[13:0];
+    if (rst || clr_active_q) begin
+      fmac_s4_lag_re <= 33'sd0;
+      fmac_s4_lag_im <= 33'sd0;
+    end else if (fmac_s3_lag) begin
+      fmac_s4_lag_re <= fmac_s4_lag_re + fmac_s3_prod_re;
+      fmac_s4_lag_im <= fmac_s4_lag_im + fmac_s3_prod_im;
     end
   end
-
-  always_ff @(posedge clk) begin
-    cmac_s2_rr_hi <= cmac_s1_cur_re * $signed(cmac_s1_now_re[13:7]);
-    cmac_s2_rr_lo <= cmac_s1_cur_re * $signed({1'b0, cmac_s1_now_re[6:0]});
-    cmac_s2_ii_hi <= cmac_s1_cur_im * $signed(cmac_s1_now_im[13:7]);
-    cmac_s2_ii_lo <= cmac_s1_cur_im * $signed({1'b0, cmac_s1_now_im[6:0]});
-    cmac_s2_ri_hi <= cmac_s1_cur_re * $signed(cmac_s1_now_im[13:7]);
-    cmac_s2_ri_lo <= cmac_s1_cur_re * $signed({1'b0, cmac_s1_now_im[6:0]});
-    cmac_s2_ir_hi <= cmac_s1_cur_im * $signed(cmac_s1_now_re[13:7]);
-    cmac_s2_ir_lo <= cmac_s1_cur_im * $signed({1'b0, cmac_s1_now_re[6:0]});
-  end
-
-  always_ff @(posedge clk) begin
-    cmac_s3_prod_re <= joined_lag(cmac_s2_rr_hi, cmac_s2_rr_lo, 1'b0) + joined_lag(cmac_s2_ii_hi, cmac_s2_ii_lo, 1'b0);
-    cmac_s3_prod_im <= joined_lag(cmac_s2_ri_hi, cmac_s2_ri_lo, 1'b0) + joined_lag(cmac_s2_ir_hi, cmac_s2_ir_lo, 1'b1);
-  end
-
-  always_ff @(posedge clk)
-    if (f_sum) begin
-      cmac_s4_acc_re <= (f_sum_first ? 33'sd0 : cmac_s4_acc_re) + 33'(cmac_s3_prod_re);
-      cmac_s4_acc_im <= (f_sum_first ? 33'sd0 : cmac_s4_acc_im) + 33'(cmac_s3_prod_im);
-    end
 
   // POWER MAC
   // p = sum of |x_i(n)|^2 in F and q = sum of |z_i|^2 in Z. Each square of
@@ -739,8 +778,8 @@ module lane #(
   logic [31:0]        pmac_s4_acc;
   logic [27:0]        power_sum;
 
-  assign square_re = square_z ? z_re : cmac_s1_now_re;
-  assign square_im = square_z ? z_im : cmac_s1_now_im;
+  assign square_re = square_z ? z_re : fmac_s1_x_re;
+  assign square_im = square_z ? z_im : fmac_s1_x_im;
 
   always_ff @(posedge clk) begin
     pmac_s2_re_hh <= 13'($signed(square_re[13:7]) * $signed(square_re[13:7]));
@@ -756,8 +795,8 @@ module lane #(
 
   always_ff @(posedge clk) begin
     pmac_s3_sum <= power_sum;
-    if (f_sum || q_sum)
-      pmac_s4_acc <= ((f_sum_first || q_sum_first) ? 32'd0 : pmac_s4_acc) + 32'(pmac_s3_sum);
+    if (fmac_s3_tap || q_sum)
+      pmac_s4_acc <= ((fmac_s3_first || q_sum_first) ? 32'd0 : pmac_s4_acc) + 32'(pmac_s3_sum);
   end
 
   // NARROWING
