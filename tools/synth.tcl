@@ -15,15 +15,13 @@ foreach macro {fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32 fakeram7_64x21} 
 }
 
 # The platform's bars, plus every flop but DFFHQNx1: that one has a scan twin (SDFHx1)
-# for the swap after the floorplan, and DFFHQx4 has none.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFL* DFFASR* DFFHQx4* DFFHQNx2* DFFHQNx3*}
+# for the swap after the floorplan, and DFFHQx4 has none. DFFASRHQNx1 stays free for
+# the reset synchronizers, the only registers with an asynchronous reset.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFL* DFFHQx4* DFFHQNx2* DFFHQNx3*}
 
 # DESIGN
-set sources {}
 set list_file [open $file_list]
-foreach line [split [read $list_file] \n] {
-    if {[string trim $line] ne ""} { lappend sources [string trim $line] }
-}
+set sources [split [string trim [read $list_file]] \n]
 close $list_file
 
 if {$lanes ne ""} {
@@ -40,11 +38,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates are instantiated in the RTL, and an always-open one would otherwise go.
-set clock_gates {}
-foreach cell [get_cells -hierarchical *] {
-    if {[string match ICG* [get_property $cell ref_name]]} { lappend clock_gates $cell }
-}
-if {[llength $clock_gates]} { set_dont_touch $clock_gates }
+set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
