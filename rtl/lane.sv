@@ -747,7 +747,7 @@ module lane #(
     end
 
   // LAG SUM
-  // c is kept as a running sum over the steps: each step adds the lag
+  // c is kept as a running sum over the steps. Each step adds the lag
   // products that enter the four-tap window and subtracts those that leave
   // it. The clear sweep zeroes it together with the history, so it always
   // equals the sum over the 24 taps.
