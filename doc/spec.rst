@@ -160,7 +160,10 @@ Coefficient ``i = 4t + l`` (term ``t`` 0 to 5, tap ``l`` 0 to 3) multiplies
 receive scale) and ``d = D_k(n)`` its receive subband:
 
 1. ``y = sum of w_i x_i(n)``, ``c = sum of conj(x_i(n-1)) x_i(n)`` and
-   ``p = sum of |x_i(n)|^2``, exact in 40 bits.
+   ``p = sum of |x_i(n)|^2``, exact in 40 bits. The lane keeps ``c`` as a
+   running sum: each step adds ``conj(b_t(n-1)) b_t(n)`` and subtracts
+   ``conj(b_t(n-5)) b_t(n-4)`` for every term. That is exact, and the clear
+   sweep zeroes the sum together with the history.
 2. ``e = n16(d * 2^10 - y, 10)``. The cleaned subband sample is ``e``.
 3. Request ``1/(p + delta)``. The answer ``(r_E, E_E)`` is kept for the next
    frame.
@@ -304,9 +307,9 @@ lane's own choice, within these bounds:
      - write the six new terms into the history
      - 0 to 7
    * - F
-     - read the four older entries of each term (n-1 to n-4), 24 reads, and
-       the 24 coefficients; sum y, c and p
-     - 7 to 44
+     - read the five older entries of each term (n-1 to n-5), 30 reads, and
+       the 24 coefficients; sum y and p, and update the running lag sum c
+     - 7 to 49
    * - E
      - e, E request at L + 48, e out at L + 52
      - 42 to 52
