@@ -1,0 +1,340 @@
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+proc pass {message} {
+  puts "ok:   $message"
+}
+
+set flow_dir [file normalize [file dirname [info script]]/../flow]
+source $flow_dir/settings.tcl
+source $flow_dir/units.tcl
+set def_file $::env(DEF)
+if {![file readable $def_file]} {
+  error "cannot read $def_file"
+}
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32 fakeram7_64x21}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  error "no design in $def_file"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+set die [$block getDieArea]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+
+# UTILIZATION
+set cell_area 0.0
+set macro_total 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    fail "[$inst getName] is not placed"
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set macro_total [expr {$macro_total + [inst_area $inst]}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + [inst_area $inst]}]
+  }
+}
+set core_total [expr {[um [$die dx]] * [um [$die dy]]}]
+set utilization [expr {($cell_area + $macro_total) / $core_total}]
+set routed [expr {$utilization + ($routed_cell_area - $placed_cell_area) / $core_total}]
+set message [format "placed utilization %.1f%% (planned %.1f%%), about %.1f%% once the tree and hold buffers are in (target %.0f%%)" \
+  [expr {100 * $utilization}] [expr {100 * $placed_utilization}] [expr {100 * $routed}] [expr {100 * $target_utilization}]]
+if {abs($utilization - $placed_utilization) > 0.03} {
+  fail $message
+} else {
+  pass $message
+}
+
+# MACROS
+if {[llength $macros] != 2 * $lanes + 6} {
+  fail "[llength $macros] macros, expected [expr {2 * $lanes + 6}]"
+}
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set keepout_hits 0
+array unset unit_macros
+foreach macro $macros {
+  set name [string map {\\ {}} [$macro getName]]
+  set orient [$macro getOrient]
+  set box [$macro getBBox]
+  lappend unit_macros([unit_of_name [$macro getName]]) $macro
+  if {$orient ne "R0" && $orient ne "MY"} {
+    fail "$name is turned $orient; its pins face the logic only in R0 or MY"
+  }
+  set north [expr {[$box yMax] == $die_y1}]
+  set south [expr {[$box yMin] == 0}]
+  set unit [unit_of_name [$macro getName]]
+  if {$unit eq "u_afb_rx" || $unit eq "u_sfb"} {
+    if {!$south} {
+      fail "$name is not flush with the south edge"
+    }
+  } elseif {!$north} {
+    fail "$name is not flush with the north edge"
+  }
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr keepout_hits
+      if {$keepout_hits <= 5} {
+        fail "[$inst getName] lies within $macro_halo um of $name"
+      }
+    }
+  }
+}
+if {$keepout_hits == 0} {
+  pass "no cell within $macro_halo um of a macro; all macros R0 or MY and flush with their edge"
+}
+
+# Each unit holds two macros with their pin edges facing each other across its logic.
+foreach unit [array names unit_macros] {
+  set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $unit_macros($unit)]
+  if {[llength $pair] != 2} {
+    fail "$unit has [llength $pair] macros"
+    continue
+  }
+  lassign $pair west east
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    fail "the macro pins of $unit face away from its logic"
+  } else {
+    pass "macro pins of $unit face its logic"
+  }
+}
+
+# PINS
+proc port_side {bterm} {
+  global die_x1 die_y1
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box xMin] <= 0} {
+        return [list west $layer [$box yMin]]
+      } elseif {[$box xMax] >= $die_x1} {
+        return [list east $layer [$box yMin]]
+      } elseif {[$box yMin] <= 0} {
+        return [list south $layer [$box xMin]]
+      } elseif {[$box yMax] >= $die_y1} {
+        return [list north $layer [$box xMin]]
+      }
+      return [list inside $layer 0]
+    }
+  }
+  return [list none "" 0]
+}
+proc macro_span {unit} {
+  global unit_macros
+  set x0 1e18
+  set x1 -1e18
+  foreach macro $unit_macros($unit) {
+    set x0 [expr {min($x0, [[$macro getBBox] xMin])}]
+    set x1 [expr {max($x1, [[$macro getBBox] xMax])}]
+  }
+  return [list $x0 $x1]
+}
+set groups [list \
+  west $west_pins $west_pin_layers {} \
+  north $north_pins $edge_pin_layers [macro_span u_afb_tx] \
+  south $south_rx_pins $edge_pin_layers [macro_span u_afb_rx] \
+  south $south_tx_pins $edge_pin_layers [macro_span u_sfb]]
+foreach {side patterns layers span} $groups {
+  set count 0
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      incr count
+      lassign [port_side $bterm] found layer offset
+      if {$found ne $side} {
+        fail "port [$bterm getName] is on the $found edge, not $side"
+      } elseif {[lsearch $layers $layer] < 0} {
+        fail "port [$bterm getName] is on $layer, not on [join $layers {, }]"
+      } elseif {[llength $span] == 2 && ($offset < [lindex $span 0] || $offset > [lindex $span 1])} {
+        fail "port [$bterm getName] at [format %.2f [um $offset]] um is not over its filterbank"
+      }
+    }
+  }
+  if {$count == 0} {
+    fail "no port matches $patterns"
+  } else {
+    pass "$count ports of $patterns on the $side edge"
+  }
+}
+
+# ROUTING LAYERS
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+          fail "signal pin [$bterm getName] on [[$box getTechLayer] getName]"
+          incr high
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail "signal net [$net getName] has wire on [$layer getName]"
+        incr high
+        break
+      }
+    }
+  }
+}
+if {$high == 0} {
+  pass "no signal pin or wire above $top_signal_layer"
+}
+
+# SCAN CHAINS
+# A copy made for placement shares its register's scan input and ends there, so the chain goes on
+# through the load whose output reaches further.
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+proc scan_successors {net} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+      lappend next $inst
+    } elseif {[is_repeater $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend next {*}[scan_successors $output]
+      }
+    }
+  }
+  return $next
+}
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [is_repeater $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [reaches_port $output $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc scan_output {inst} {
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc continues {inst chain} {
+  set net [scan_output $inst]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[reaches_port $net "scan_out\[$chain\]"] || [llength [scan_successors $net]] > 0}]
+}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    fail "no scan_in\[$chain\]"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set seen [dict create]
+  set ended 0
+  set inst ""
+  while {!$ended} {
+    set onward [lmap inst [scan_successors $net] {expr {[continues $inst $chain] ? $inst : [continue]}}]
+    if {[llength $onward] != 1} {
+      set after [expr {$inst eq "" ? "scan_in" : [$inst getName]}]
+      fail "chain $chain breaks after $length flops, at $after ([llength $onward] onward loads)"
+      break
+    }
+    set inst [lindex $onward 0]
+    if {[dict exists $seen [$inst getName]]} {
+      fail "chain $chain loops at [$inst getName]"
+      break
+    }
+    dict set seen [$inst getName] 1
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr length
+    }
+    set net [scan_output $inst]
+    set ended [reaches_port $net "scan_out\[$chain\]"]
+  }
+  if {$ended} {
+    lappend lengths $length
+  }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+if {[llength $lengths] == $scan_chains} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set spread [expr {double($longest - $shortest) / $longest}]
+  set message [format "%d chains of %s flops (spread %.2f%%), %d of %d scan flops in chains" $scan_chains \
+    [join $lengths " "] [expr {100 * $spread}] [::tcl::mathop::+ {*}$lengths] $flops]
+  if {$spread > $scan_balance} {
+    fail $message
+  } else {
+    pass $message
+  }
+}
+
+if {$failures > 0} {
+  puts "layout check: $failures failures"
+  exit 1
+}
+puts "layout check: all passed"
