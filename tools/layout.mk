@@ -1,0 +1,82 @@
+LAYOUT_DIR = $(BUILD)/layout
+PLACED_DEF = $(LAYOUT_DIR)/placed.def
+PLACED_ODB = $(LAYOUT_DIR)/2_place.odb
+LAYOUT_THREADS = 8
+LAYOUT_SDC = constraints/func.sdc
+
+# laypnr runs every layout stage, and openroad draws the pictures and runs the layout check,
+# since laypnr has no picture and its databases open only in laypnr.
+PNR = laypnr -exit
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
+LAYOUT_ENV = NETLIST=$(NETLIST) SDC_FILES="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) \
+	THREADS=$(LAYOUT_THREADS) DESIGN_JSON=design.json
+
+FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/units.tcl tools/layout.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(LAYOUT_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+GLOBAL_INPUTS = $(LAYOUT_DIR)/1_floorplan.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl \
+	flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+CLONE_INPUTS = $(LAYOUT_DIR)/2_1_global.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/clone.tcl
+PLACE_INPUTS = $(LAYOUT_DIR)/2_2_clone.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/place.tcl \
+	flow/path_report.tcl design.json $(RTL_FILES)
+
+.PHONY: place layout layout-check FORCE
+
+place: $(PLACED_DEF) $(LAYOUT_DIR)/placed.png
+
+layout: place
+
+# Each stage hashes its inputs, the stamp of the stage before included, and the stamp is rewritten
+# only when that hash changes, so a stage reruns on content and never on dates alone.
+define stage_stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@{ sha256sum $(1); laypnr -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define stage_run
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) FROM_DB=$(2) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_DIR)/logs/$(1).time
+endef
+
+$(LAYOUT_DIR)/1_floorplan.sha256: $(NETLIST) FORCE
+	$(call stage_stamp,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
+	$(call stage_run,floorplan,)
+
+$(LAYOUT_DIR)/2_1_global.sha256: $(LAYOUT_DIR)/1_floorplan.sha256 FORCE
+	$(call stage_stamp,$(GLOBAL_INPUTS))
+
+$(LAYOUT_DIR)/2_1_global.odb: $(LAYOUT_DIR)/2_1_global.sha256 | $(LAYOUT_DIR)/1_floorplan.odb
+	$(call stage_run,global_place,1_floorplan.odb)
+
+$(LAYOUT_DIR)/2_2_clone.sha256: $(LAYOUT_DIR)/2_1_global.sha256 FORCE
+	$(call stage_stamp,$(CLONE_INPUTS))
+
+$(LAYOUT_DIR)/2_2_clone.odb: $(LAYOUT_DIR)/2_2_clone.sha256 | $(LAYOUT_DIR)/2_1_global.odb
+	$(call stage_run,clone,2_1_global.odb)
+
+$(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/2_2_clone.sha256 FORCE
+	$(call stage_stamp,$(PLACE_INPUTS))
+
+$(PLACED_ODB) $(PLACED_DEF) &: $(LAYOUT_DIR)/2_place.sha256 | $(LAYOUT_DIR)/2_2_clone.odb
+	@rm -f $(PLACED_ODB) $(PLACED_DEF)
+	$(call stage_run,place,2_2_clone.odb)
+
+$(LAYOUT_DIR)/picture.sha256: $(LAYOUT_DIR)/2_place.sha256 FORCE
+	$(call stage_stamp,$(LAYOUT_DIR)/2_place.sha256 flow/picture.tcl)
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/picture.sha256 | $(PLACED_DEF)
+	DEF=$(PLACED_DEF) PNG=$@ \
+		$(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+layout-check: $(PLACED_DEF)
+	@DEF=$(PLACED_DEF) $(VIEWER) scripts/check_layout.tcl > $(LAYOUT_DIR)/logs/check.log 2>&1; \
+		status=$$?; grep -e '^ok:' -e '^FAIL' -e '^layout check' -e 'Error' $(LAYOUT_DIR)/logs/check.log; exit $$status
+
+clean::
+	rm -rf $(LAYOUT_DIR)
