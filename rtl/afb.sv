@@ -175,11 +175,13 @@ module afb #(
     tap_rdata <= tap_pend_rd[2] ? tap_rd : '0;
 
   // BRANCH SUM
+  // u_j = n18(sum, 16) holds in the sum's output until the next branch.
   logic [2:0]         mac_first;
-  logic [2:0]         mac_last;
-  logic               mac_valid;
-  logic signed [24:0] mac_i;
-  logic signed [24:0] mac_q;
+  logic [4:0]         mac_last;
+  logic signed [17:0] u_i;
+  logic signed [17:0] u_q;
+  logic               u_new;
+  logic [3:0]         u_j;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,11 +189,11 @@ module afb #(
       mac_last  <= '0;
     end else begin
       mac_first <= {mac_first[1:0], rd_v && rk == 3'd0};
-      mac_last  <= {mac_last[1:0], rd_v && rk == 3'd7};
+      mac_last  <= {mac_last[3:0], rd_v && rk == 3'd7};
     end
   end
 
-  fb_mac #(.SHIFT(16)) u_mac (
+  fb_mac #(.SHIFT(16), .OW(18), .HOLD(1'b1)) u_mac (
     .clk   (clk),
     .rst   (rst),
     .first (mac_first[2]),
@@ -199,43 +201,17 @@ module afb #(
     .h     (tap_rd),
     .x_i   (ring_rd[31:16]),
     .x_q   (ring_rd[15:0]),
-    .valid (mac_valid),
-    .y_i   (mac_i),
-    .y_q   (mac_q)
+    .valid (u_new),
+    .y_i   (u_i),
+    .y_q   (u_q)
   );
 
-  // BRANCH VALUE
-  function automatic logic signed [17:0] sat18(input logic signed [24:0] v);
-    if (v > 25'sd131071)
-      sat18 = 18'sh1ffff;
-    else if (v < -25'sd131072)
-      sat18 = 18'sh20000;
-    else
-      sat18 = v[17:0];
-  endfunction
-
-  logic signed [17:0] u_i;
-  logic signed [17:0] u_q;
-  logic               u_new;
-  logic [3:0]         u_j;
-
-  always_ff @(posedge clk)
-    if (mac_valid) begin
-      u_i <= sat18(mac_i);
-      u_q <= sat18(mac_q);
-    end
-
+  // The branch index steps with the sum's output.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      u_new <= 1'b0;
-      u_j   <= 4'hf;
-    end else begin
-      u_new <= mac_valid;
-      if (clr_d)
-        u_j <= 4'hf;
-      else if (mac_valid)
-        u_j <= u_j + 4'd1;
-    end
+    if (rst || clr_d)
+      u_j <= 4'hf;
+    else if (mac_last[4])
+      u_j <= u_j + 4'd1;
   end
 
   // BRANCH STEP SCHEDULE

@@ -6,7 +6,7 @@ module fft16 #(
   input  logic                    clk,
   input  logic                    rst,
 
-  // twiddle: B = nW(A * T(p), 16), valid 8 cycles after tw_go
+  // twiddle: B = nW(A * T(p), 16), read 8 cycles after tw_go
   input  logic                    tw_go,
   input  logic signed [W-1:0]     tw_a_i,
   input  logic signed [W-1:0]     tw_a_q,
@@ -24,7 +24,6 @@ module fft16 #(
   output logic signed [15:0]      cb_y_q
 );
 
-  localparam int PW = W + 9;                // partial product
   localparam int AW = W + 18;               // product sum
   localparam int FW = W + 2;                // last-pass sum
 
@@ -88,13 +87,16 @@ module fft16 #(
   assign mul_y      = (step == 2'd0 || step == 2'd3) ? cos_table(p_q) : sin_signed;
 
   // PARTIAL PRODUCTS
-  logic signed [PW-1:0] pp_hi;
-  logic signed [PW-1:0] pp_lo;
-  logic [1:0]           step_p;
+  // The table value is cut into three 6-bit parts.
+  logic signed [W+5:0] pp_hi;
+  logic signed [W+5:0] pp_mid;
+  logic signed [W+5:0] pp_lo;
+  logic [1:0]          step_p;
 
   always_ff @(posedge clk) begin
-    pp_hi  <= mul_x * $signed(mul_y[17:9]);
-    pp_lo  <= mul_x * $signed({1'b0, mul_y[8:0]});
+    pp_hi  <= mul_x * $signed(mul_y[17:12]);
+    pp_mid <= mul_x * $signed({1'b0, mul_y[11:6]});
+    pp_lo  <= mul_x * $signed({1'b0, mul_y[5:0]});
     step_p <= step;
   end
 
@@ -103,40 +105,31 @@ module fft16 #(
   logic [1:0]           step_a;
 
   always_ff @(posedge clk) begin
-    acc    <= (step_p[0] ? acc : '0) + (AW'(pp_hi) <<< 9) + AW'(pp_lo);
+    acc    <= (step_p[0] ? acc : '0) + (AW'(pp_hi) <<< 12) + (AW'(pp_mid) <<< 6) + AW'(pp_lo);
     step_a <= step_p;
   end
 
   // ROUND AND SATURATE
-  logic signed [W+3:0] rounded;
-  logic                up;
-  logic [1:0]          step_r;
-  logic signed [W-1:0] limited;
-
-  assign up      = acc[15] & ((|acc[14:0]) | acc[16]);
-  assign rounded = (W+4)'(acc >>> 16) + (W+4)'(up);
-
-  logic signed [W+3:0] rounded_q;
-
-  always_ff @(posedge clk) begin
-    rounded_q <= rounded;
-    step_r    <= step_a;
-  end
-
-  always_comb begin
-    if (rounded_q > (W+4)'((1 << (W - 1)) - 1))
-      limited = W'((1 << (W - 1)) - 1);
-    else if (rounded_q < -(W+4)'(1 << (W - 1)))
-      limited = W'(1 << (W - 1));
+  // B.I is complete after step 1 and B.Q after step 3; both hold until
+  // 8 cycles after tw_go.
+  function automatic logic signed [W-1:0] narrow_tw(input logic signed [AW-1:0] v);
+    logic                up;
+    logic signed [W+2:0] q;
+    up = v[15] & ((|v[14:0]) | v[16]);
+    q  = (W+3)'(v >>> 16) + (W+3)'(up);
+    if (q > (W+3)'((1 << (W - 1)) - 1))
+      narrow_tw = W'((1 << (W - 1)) - 1);
+    else if (q < -(W+3)'(1 << (W - 1)))
+      narrow_tw = W'(1 << (W - 1));
     else
-      limited = W'(rounded_q);
-  end
+      narrow_tw = W'(q);
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (step_r == 2'd1)
-      tw_b_i <= limited;
-    if (step_r == 2'd3)
-      tw_b_q <= limited;
+    if (step_a == 2'd1)
+      tw_b_i <= narrow_tw(acc);
+    if (step_a == 2'd3)
+      tw_b_q <= narrow_tw(acc);
   end
 
   // LAST PASS

@@ -99,8 +99,9 @@ module sfb (
   // counted by slot and phase. Its first read of the buffer is at fc 170.
   // Column q2 is summed over n2 for each n1; n1 = 0 and all of column 0 go
   // straight to the column buffer and the rest through the twiddle. The last
-  // pass then reads the column buffer at phases 7 to 10 of the next slot and
-  // writes V_(q2 + 4 q1) at phases 9 to 12, the ring's free cycles.
+  // pass then reads the column buffer at phases 8 to 11 of the next slot and
+  // writes V_(q2 + 4 q1) at phases 10 to 13, the ring's free cycles (ph 7
+  // to 10).
   logic       run;
   logic [2:0] slot;
   logic [3:0] phase;
@@ -115,7 +116,7 @@ module sfb (
       slot  <= 3'd0;
       phase <= 4'd4;
     end else if (run) begin
-      if (slot == 3'd4 && phase == 4'd10)
+      if (slot == 3'd4 && phase == 4'd11)
         run <= 1'b0;
       phase <= phase == 4'd11 ? 4'd0 : phase + 4'd1;
       if (phase == 4'd11)
@@ -139,10 +140,10 @@ module sfb (
       p1_n1_next = phase[1:0];
     end else if (run && slot >= 3'd1 && slot <= 3'd3) begin
       case (phase)
-        4'd0: begin p1_next = 1'b1; p1_n1_next = 2'd1; end
-        4'd4: begin p1_next = 1'b1; p1_n1_next = 2'd2; end
-        4'd8: begin p1_next = 1'b1; p1_n1_next = 2'd3; end
-        4'd9: begin p1_next = 1'b1; p1_n1_next = 2'd0; end
+        4'd1:  begin p1_next = 1'b1; p1_n1_next = 2'd1; end
+        4'd5:  begin p1_next = 1'b1; p1_n1_next = 2'd2; end
+        4'd9:  begin p1_next = 1'b1; p1_n1_next = 2'd3; end
+        4'd10: begin p1_next = 1'b1; p1_n1_next = 2'd0; end
         default: ;
       endcase
     end
@@ -207,8 +208,8 @@ module sfb (
   end
 
   // COLUMN BUFFER
-  // Twiddle results of n1 = 1, 2, 3 arrive 8 cycles after their issue at
-  // phases 2, 6 and 10, that is at phase 10 and at phases 2 and 6 of the
+  // Twiddle results of n1 = 1, 2, 3 are taken 8 cycles after their issue at
+  // phases 3, 7 and 11, that is at phase 11 and at phases 3 and 7 of the
   // next slot.
   logic signed [17:0] tw_i;
   logic signed [17:0] tw_q;
@@ -218,9 +219,9 @@ module sfb (
   logic               tw_to_2;
   logic               tw_to_3;
 
-  assign tw_to_1 = run && slot >= 3'd1 && slot <= 3'd3 && phase == 4'd10;
-  assign tw_to_2 = run && slot >= 3'd2 && phase == 4'd2;
-  assign tw_to_3 = run && slot >= 3'd2 && phase == 4'd6;
+  assign tw_to_1 = run && slot >= 3'd1 && slot <= 3'd3 && phase == 4'd11;
+  assign tw_to_2 = run && slot >= 3'd2 && phase == 4'd3;
+  assign tw_to_3 = run && slot >= 3'd2 && phase == 4'd7;
 
   always_ff @(posedge clk) begin
     if (a_v && !a_tw) begin
@@ -250,8 +251,8 @@ module sfb (
   logic [3:0]         v_idx_f;
   logic [3:0]         v_idx;
 
-  assign cb_go = run && slot >= 3'd1 && phase >= 4'd7 && phase <= 4'd10;
-  assign cb_e  = phase[1:0] + 2'd1;
+  assign cb_go = run && slot >= 3'd1 && phase >= 4'd8;
+  assign cb_e  = phase[1:0];
 
   fft16 #(.INVERSE(1'b1), .W(18)) u_fft (
     .clk      (clk),
@@ -277,9 +278,9 @@ module sfb (
   end
 
   // OUTPUT GROUP SCHEDULE
-  // Group m starts once V_15(m) is written, at fc 33 of the frame after its
+  // Group m starts once V_15(m) is written, at fc 34 of the frame after its
   // transform. Beat i reads V_i(m - k) and h(16k + i) at phases 0 to 7 of its
-  // slot and is on the pins 14 cycles after its first read.
+  // slot (ph 11 to 6) and is on the pins 13 cycles after its first read.
   logic       v_last;
   logic [3:0] vm;
   logic [3:0] gm;
@@ -380,11 +381,9 @@ module sfb (
     tap_rdata <= tap_pend_rd[2] ? tap_rd : '0;
 
   // OUTPUT SUM
-  logic [2:0]         mac_first;
-  logic [2:0]         mac_last;
-  logic               mac_valid;
-  logic signed [28:0] mac_i;
-  logic signed [28:0] mac_q;
+  // The sum's output register drives the pins, zero between beats.
+  logic [2:0] mac_first;
+  logic [2:0] mac_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -396,7 +395,7 @@ module sfb (
     end
   end
 
-  fb_mac #(.SHIFT(12)) u_mac (
+  fb_mac #(.SHIFT(12), .OW(16), .HOLD(1'b0)) u_mac (
     .clk   (clk),
     .rst   (rst),
     .first (mac_first[2]),
@@ -404,29 +403,9 @@ module sfb (
     .h     (tap_rd),
     .x_i   (ring_rd[31:16]),
     .x_q   (ring_rd[15:0]),
-    .valid (mac_valid),
-    .y_i   (mac_i),
-    .y_q   (mac_q)
+    .valid (out_valid),
+    .y_i   (out_data[15:0]),
+    .y_q   (out_data[31:16])
   );
-
-  // OUTPUT REGISTER
-  function automatic logic signed [15:0] sat16(input logic signed [28:0] v);
-    if (v > 29'sd32767)
-      sat16 = 16'sh7fff;
-    else if (v < -29'sd32768)
-      sat16 = 16'sh8000;
-    else
-      sat16 = v[15:0];
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      out_valid <= 1'b0;
-    else
-      out_valid <= mac_valid;
-  end
-
-  always_ff @(posedge clk)
-    out_data <= mac_valid ? {sat16(mac_q), sat16(mac_i)} : '0;
 
 endmodule
