@@ -46,3 +46,33 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_q"]
+reason = "register request, held by the host until the acknowledge rises, two flops into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.ack"]
+reason = "register acknowledge, held until the request falls, two flops into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.we_q", "u_regport.addr_q", "u_regport.wdata_q"]
+reason = "the host holds write enable, address and data while the request is up; clk takes them once the synchronized request shows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold"]
+reason = "read data held from before the acknowledge rises until the next access; clk_reg takes it once the synchronized acknowledge shows"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "compute reset pin, asserted asynchronously and released through its synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+reason = "register-port reset pin, released through one synchronizer in clk_reg and one in clk"
