@@ -77,8 +77,7 @@ module afb #(
   );
 
   // SAMPLE WRITE
-  // t is the newest sample; it restarts at 0 with the first commit after a clear.
-  logic [7:0]  t;
+  logic [7:0]  t;                           // newest sample
   logic        wr_v;
   logic [31:0] wr_d;
 
@@ -96,8 +95,8 @@ module afb #(
       wr_v <= commit_valid;
   end
 
-  // The ring holds I in the upper half. The word is zero outside a write, which
-  // the clear sweep also uses.
+  // I goes to the upper half. The word is zero outside a write, so that the
+  // clear sweep can use it.
   always_ff @(posedge clk)
     wr_d <= commit_valid ? {commit_data[15:0], commit_data[31:16]} : '0;
 
@@ -175,10 +174,9 @@ module afb #(
     tap_rdata <= tap_pend_rd[2] ? tap_rd : '0;
 
   // BRANCH SUM
-  // u_j = n18(sum, 16) holds in the sum's output until the next branch.
   logic [2:0]         mac_first;
   logic [4:0]         mac_last;
-  logic signed [17:0] u_i;
+  logic signed [17:0] u_i;                  // u_j, held until the next branch
   logic signed [17:0] u_q;
   logic               u_new;
   logic [3:0]         u_j;
@@ -206,7 +204,6 @@ module afb #(
     .y_q   (u_q)
   );
 
-  // The branch index steps with the sum's output.
   always_ff @(posedge clk) begin
     if (rst || clr_d)
       u_j <= 4'hf;
@@ -215,11 +212,10 @@ module afb #(
   end
 
   // BRANCH STEP SCHEDULE
-  // A new u_j arrives every 12 cycles and is used at phi 0 to 9 of its window.
-  // With j = n1 + 4 n2, n2 = 0 is kept aside, n2 = 1 and 2 add into row n1 over
-  // four shifts, and n2 = 3 adds and sends the sums through the twiddle, so
-  // that the row holds B[n1][q2] at the end. The last two twiddle results of
-  // a row land at phi 1 and 5 of the next window.
+  // u_j (j = n1 + 4 n2) arrives every 12 cycles, at phi 0. For n2 = 0 it is
+  // kept aside; for n2 = 1 and 2 it is added into row n1 at phi 0 to 3. For
+  // n2 = 3 the sums go to the twiddle at phi 1, 5 and 9, and the row takes
+  // B[n1][1..3] at phi 9 and at phi 1 and 5 of the next window.
   logic [3:0] phi;
   logic       op_v;
   logic       tw_prev;
@@ -286,7 +282,6 @@ module afb #(
   logic [3:0][20:0]   col0_q;
 
   // ROW ADDER
-  // Sum of the row's column 0 (or u_n1 for n2 = 1) and u_j (-j)^e.
   logic signed [20:0] add_a_i;
   logic signed [20:0] add_a_q;
   logic signed [20:0] part_i;
@@ -339,7 +334,6 @@ module afb #(
   );
 
   // ROWS
-  // Row n1 shifts toward column 0 and takes its new entry at column 3.
   for (genvar r = 0; r < 4; r++) begin : g_row
     logic signed [20:0] entry_i [4];
     logic signed [20:0] entry_q [4];
@@ -382,7 +376,7 @@ module afb #(
   end
 
   // SUBBAND OUTPUT
-  // Column 0 is read at fc 38 + q with every row turning once a cycle, so
+  // Column 0 is read at fc 38 + q while every row turns once a cycle, so
   // that X_q is on the bus at fc 40 + q.
   logic       out_f;
   logic [3:0] oq_f;

@@ -18,7 +18,7 @@ module fb_mac #(
 
   // PARTIAL PRODUCTS
   // The sample is cut into 6, 5 and 5 bits, so that each partial product
-  // fits one stage; they are summed in the next, with the accumulation.
+  // fits one stage.
   logic signed [26:0] hi_i;
   logic signed [25:0] mid_i;
   logic signed [25:0] lo_i;

@@ -87,7 +87,6 @@ module fft16 #(
   assign mul_y      = (step == 2'd0 || step == 2'd3) ? cos_table(p_q) : sin_signed;
 
   // PARTIAL PRODUCTS
-  // The table value is cut into three 6-bit parts.
   logic signed [W+5:0] pp_hi;
   logic signed [W+5:0] pp_mid;
   logic signed [W+5:0] pp_lo;
@@ -110,8 +109,7 @@ module fft16 #(
   end
 
   // ROUND AND SATURATE
-  // B.I is complete after step 1 and B.Q after step 3; both hold until
-  // 8 cycles after tw_go.
+  // B.I and B.Q both still hold 8 cycles after tw_go.
   function automatic logic signed [W-1:0] narrow_tw(input logic signed [AW-1:0] v);
     logic                up;
     logic signed [W+2:0] q;

@@ -95,13 +95,9 @@ module sfb (
   end
 
   // TRANSFORM SCHEDULE
-  // The transform runs column by column (q2 = 0 to 3) in slots of 12 cycles,
-  // counted by slot and phase. Its first read of the buffer is at fc 170.
-  // Column q2 is summed over n2 for each n1; n1 = 0 and all of column 0 go
-  // straight to the column buffer and the rest through the twiddle. The last
-  // pass then reads the column buffer at phases 8 to 11 of the next slot and
-  // writes V_(q2 + 4 q1) at phases 10 to 13, the ring's free cycles (ph 7
-  // to 10).
+  // Column q2 of the transform is worked in slot q2 (12 cycles) and written
+  // in slot q2 + 1. Its first read of the subband buffer is at fc 170, and
+  // V is written at ph 7 to 10, where the output sums leave the ring free.
   logic       run;
   logic [2:0] slot;
   logic [3:0] phase;
@@ -208,9 +204,8 @@ module sfb (
   end
 
   // COLUMN BUFFER
-  // Twiddle results of n1 = 1, 2, 3 are taken 8 cycles after their issue at
-  // phases 3, 7 and 11, that is at phase 11 and at phases 3 and 7 of the
-  // next slot.
+  // The twiddles of n1 = 1, 2, 3 start at phases 3, 7 and 11 and are taken
+  // 8 cycles later.
   logic signed [17:0] tw_i;
   logic signed [17:0] tw_q;
   logic [3:0][17:0]   col_i;
@@ -278,9 +273,8 @@ module sfb (
   end
 
   // OUTPUT GROUP SCHEDULE
-  // Group m starts once V_15(m) is written, at fc 34 of the frame after its
-  // transform. Beat i reads V_i(m - k) and h(16k + i) at phases 0 to 7 of its
-  // slot (ph 11 to 6) and is on the pins 13 cycles after its first read.
+  // Group m starts after V_15(m) is written at fc 34. Beat i reads V_i(m - k)
+  // and h(16k + i) at ph 11 to 6 and leaves 13 cycles after its first read.
   logic       v_last;
   logic [3:0] vm;
   logic [3:0] gm;
@@ -381,7 +375,7 @@ module sfb (
     tap_rdata <= tap_pend_rd[2] ? tap_rd : '0;
 
   // OUTPUT SUM
-  // The sum's output register drives the pins, zero between beats.
+  // The sum's own register drives the pins, zero between beats.
   logic [2:0] mac_first;
   logic [2:0] mac_last;
 
