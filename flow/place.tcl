@@ -63,8 +63,8 @@ puts [read [open $layout_dir/place_summary.txt]]
 source $flow_dir/path_report.tcl
 
 # DENSITY MAP
-# Cell area over free area in bins of ten rows by the same width, macros counted as full.
-set bin [expr {round(10 * $row_height * $dbu)}]
+# Cell area over free area in square bins of twenty rows, macros counted as full.
+set bin [expr {round(20 * $row_height * $dbu)}]
 set columns [expr {int(ceil(double([$die dx]) / $bin))}]
 set rows [expr {int(ceil(double([$die dy]) / $bin))}]
 array unset bin_area

@@ -69,6 +69,7 @@ if {[llength $macros] != 2 * $lanes + 6} {
 }
 set halo [expr {round($macro_halo * $dbu) - 1}]
 set keepout_hits 0
+set placement_misses 0
 array unset unit_macros
 foreach macro $macros {
   set name [string map {\\ {}} [$macro getName]]
@@ -77,6 +78,7 @@ foreach macro $macros {
   lappend unit_macros([unit_of_name [$macro getName]]) $macro
   if {$orient ne "R0" && $orient ne "MY"} {
     fail "$name is turned $orient; its pins face the logic only in R0 or MY"
+    incr placement_misses
   }
   set north [expr {[$box yMax] == $die_y1}]
   set south [expr {[$box yMin] == 0}]
@@ -84,9 +86,11 @@ foreach macro $macros {
   if {$unit eq "u_afb_rx" || $unit eq "u_sfb"} {
     if {!$south} {
       fail "$name is not flush with the south edge"
+      incr placement_misses
     }
   } elseif {!$north} {
     fail "$name is not flush with the north edge"
+    incr placement_misses
   }
   set x0 [expr {[$box xMin] - $halo}]
   set y0 [expr {[$box yMin] - $halo}]
@@ -106,7 +110,10 @@ foreach macro $macros {
   }
 }
 if {$keepout_hits == 0} {
-  pass "no cell within $macro_halo um of a macro; all macros R0 or MY and flush with their edge"
+  pass "no cell within $macro_halo um of a macro"
+}
+if {$placement_misses == 0} {
+  pass "every macro R0 or MY and flush with its edge"
 }
 
 # Each unit holds two macros with their pin edges facing each other across its logic.
