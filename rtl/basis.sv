@@ -1,0 +1,417 @@
+// Basis generator: holds the TX subband vector and forms each lane's three IM3 products.
+module basis #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [7:0]            fc,
+  input  logic                  proc_frame,
+  input  logic                  sb_valid,
+  input  logic [3:0]            sb_idx,
+  input  logic [31:0]           sb_data,
+  input  logic [29*LANES-1:0]   cfg_map,
+  input  logic [18*LANES-1:0]   cfg_shift,
+  output logic                  prod_valid,
+  output logic [2:0]            prod_lane,
+  output logic [1:0]            prod_term,
+  output logic [27:0]           prod_data
+);
+
+  // CARRY-SAVE ROWS
+
+  // Each product is a set of rows that one stage compresses to a sum row and
+  // a carry row. Only the bits that can be nonzero are registered, so each
+  // product also has a shape: the same rows built with every operand bit set.
+  localparam int ROW_BITS = 48;
+  localparam int ROW_MAX = 17;
+  localparam int PACK_MAX = 2 * ROW_BITS;
+
+  typedef logic [ROW_BITS-1:0] row_t;
+  typedef row_t rows_t [ROW_MAX];
+
+  // Signed product rows in the Baugh-Wooley form: every row but the last
+  // inverts its top bit, the last inverts all others, and one constant row
+  // completes the sum modulo 2^ROW_BITS.
+  function automatic rows_t product_rows(logic [32:0] multiplicand, int width, logic [15:0] multiplier,
+                                         logic shape);
+    rows_t rows;
+    row_t row_bits;
+    logic partial;
+    rows = '{default: '0};
+    for (int row = 0; row < 16; row++) begin
+      row_bits = '0;
+      for (int column = 0; column < 33; column++)
+        if (column < width) begin
+          partial = multiplier[row] & multiplicand[column];
+          if ((row == 15) != (column == width - 1))
+            partial = ~partial;
+          row_bits[row + column] = shape | partial;
+        end
+      rows[row] = row_bits;
+    end
+    rows[16] = ROW_BITS'((64'd1 << (width - 1)) + (64'd1 << 15) - (64'd1 << (width + 15)));
+    return rows;
+  endfunction
+
+  // Each level turns every group of three rows into a sum row and a carry
+  // row, keeping the low width bits, until two rows are left.
+  function automatic rows_t compress(rows_t rows, int width, logic shape);
+    rows_t next;
+    row_t keep;
+    int left;
+    int groups;
+    keep = ROW_BITS'((64'd1 << width) - 64'd1);
+    for (int index = 0; index < ROW_MAX; index++)
+      rows[index] = rows[index] & keep;
+    left = ROW_MAX;
+    for (int level = 0; level < 6; level++) begin
+      groups = left / 3;
+      next = '{default: '0};
+      for (int group = 0; group < ROW_MAX / 3; group++) begin
+        if (group < groups) begin
+          if (shape)
+            next[2 * group] = rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2];
+          else
+            next[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+          next[2 * group + 1] = (((rows[3 * group] & rows[3 * group + 1])
+                                | (rows[3 * group] & rows[3 * group + 2])
+                                | (rows[3 * group + 1] & rows[3 * group + 2])) << 1) & keep;
+        end
+      end
+      for (int rest = 0; rest < 2; rest++)
+        if (3 * groups + rest < left)
+          next[2 * groups + rest] = rows[3 * groups + rest];
+      rows = next;
+      left = left - groups;
+    end
+    return rows;
+  endfunction
+
+  function automatic int live_bits(rows_t shape);
+    int count;
+    count = 0;
+    for (int row = 0; row < 2; row++)
+      for (int position = 0; position < ROW_BITS; position++)
+        if (shape[row][position])
+          count++;
+    return count;
+  endfunction
+
+  function automatic logic [PACK_MAX-1:0] pack(rows_t rows, rows_t shape);
+    logic [PACK_MAX-1:0] packed_bits;
+    int next;
+    packed_bits = '0;
+    next = 0;
+    for (int row = 0; row < 2; row++)
+      for (int position = 0; position < ROW_BITS; position++)
+        if (shape[row][position]) begin
+          packed_bits[next] = rows[row][position];
+          next++;
+        end
+    return packed_bits;
+  endfunction
+
+  function automatic row_t unpack_sum(logic [PACK_MAX-1:0] packed_bits, rows_t shape);
+    row_t sum;
+    row_t row_bits;
+    int next;
+    sum = '0;
+    next = 0;
+    for (int row = 0; row < 2; row++) begin
+      row_bits = '0;
+      for (int position = 0; position < ROW_BITS; position++)
+        if (shape[row][position]) begin
+          row_bits[position] = packed_bits[next];
+          next++;
+        end
+      sum = sum + row_bits;
+    end
+    return sum;
+  endfunction
+
+  localparam rows_t PAIR_SHAPE = compress(product_rows('0, 16, '0, 1'b1), 33, 1'b1);
+  localparam rows_t CROSS_SHAPE = compress(product_rows('0, 33, '0, 1'b1), 48, 1'b1);
+  localparam int PAIR_BITS = live_bits(PAIR_SHAPE);
+  localparam int CROSS_BITS = live_bits(CROSS_SHAPE);
+
+  // INPUT REGISTERS
+
+  logic        sb_valid_q;
+  logic [3:0]  sb_idx_q;
+  logic [31:0] sb_data_q;
+  logic [7:0]  fc_q;
+  logic        proc_q;
+  logic [27:0] lane_map [LANES];
+  logic [17:0] lane_shift [LANES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sb_valid_q <= 1'b0;
+      proc_q <= 1'b0;
+    end else begin
+      sb_valid_q <= sb_valid;
+      proc_q <= proc_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sb_idx_q <= sb_idx;
+    sb_data_q <= sb_data;
+    fc_q <= fc;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_map[lane] <= cfg_map[29 * lane + 1 +: 28];
+      lane_shift[lane] <= cfg_shift[18 * lane +: 18];
+    end
+  end
+
+  // SUBBAND VECTOR
+
+  // Subband q reaches the input register at fc 41 + q, and the vector is
+  // read from fc 61 to 78, well before the next frame overwrites it.
+  logic [31:0] vector [16];
+
+  always_ff @(posedge clk)
+    if (sb_valid_q)
+      vector[sb_idx_q] <= sb_data_q;
+
+  // PRODUCT SEQUENCE
+
+  // Product n = 3i + j is counted at fc 60 + n, takes its fields at 61 + n,
+  // its operands at 62 + n and leaves the output register at 68 + n. The
+  // registered fc lags the frame cycle by one.
+  localparam logic [7:0] START_FC = 8'd58;
+
+  logic       count_valid;
+  logic [2:0] count_lane;
+  logic [1:0] count_term;
+  logic       last;
+
+  assign last = (count_lane == 3'(LANES - 1)) && (count_term == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      count_valid <= 1'b0;
+    else if (proc_q && fc_q == START_FC)
+      count_valid <= 1'b1;
+    else if (last)
+      count_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (proc_q && fc_q == START_FC) begin
+      count_lane <= '0;
+      count_term <= '0;
+    end else if (count_term == 2'd2) begin
+      count_lane <= count_lane + 3'd1;
+      count_term <= '0;
+    end else begin
+      count_term <= count_term + 2'd1;
+    end
+  end
+
+  // FIELDS
+
+  logic [3:0] k;
+  logic [3:0] first;
+  logic [3:0] second;
+  logic [5:0] shift;
+
+  always_comb begin
+    k = '0;
+    first = '0;
+    second = '0;
+    shift = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (count_lane == 3'(lane)) begin
+        k = lane_map[lane][3:0];
+        first = lane_map[lane][4 + 8 * count_term +: 4];
+        second = lane_map[lane][8 + 8 * count_term +: 4];
+        shift = lane_shift[lane][6 * count_term +: 6];
+      end
+  end
+
+  logic       field_valid;
+  logic [2:0] field_lane;
+  logic [1:0] field_term;
+  logic [3:0] field_a;
+  logic [3:0] field_b;
+  logic [3:0] field_c;
+  logic [5:0] field_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      field_valid <= 1'b0;
+    else
+      field_valid <= count_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    field_lane <= count_lane;
+    field_term <= count_term;
+    field_a <= first;
+    field_b <= second;
+    field_c <= first + second - k;
+    field_shift <= shift;
+  end
+
+  // TAG PIPELINE
+
+  // Stage 0 holds the operands and stage 6 is the output register.
+  localparam int STAGES = 6;
+
+  logic [STAGES-1:0] stage_valid;
+  logic [2:0]        stage_lane [STAGES];
+  logic [1:0]        stage_term [STAGES];
+  logic [5:0]        stage_shift [STAGES-1];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[STAGES-2:0], field_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    stage_lane[0] <= field_lane;
+    stage_term[0] <= field_term;
+    stage_shift[0] <= field_shift;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_lane[stage] <= stage_lane[stage-1];
+      stage_term[stage] <= stage_term[stage-1];
+    end
+    for (int stage = 1; stage < STAGES - 1; stage++)
+      stage_shift[stage] <= stage_shift[stage-1];
+  end
+
+  // S0 OPERANDS
+
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [15:0] c_re;
+  logic signed [15:0] c_im;
+
+  always_ff @(posedge clk) begin
+    a_re <= vector[field_a][15:0];
+    a_im <= vector[field_a][31:16];
+    b_re <= vector[field_b][15:0];
+    b_im <= vector[field_b][31:16];
+    c_re <= vector[field_c][15:0];
+    c_im <= vector[field_c][31:16];
+  end
+
+  // S1 AND S2 FIRST PAIR W = X_a X_b
+
+  logic [PAIR_BITS-1:0] pair_rr;
+  logic [PAIR_BITS-1:0] pair_ii;
+  logic [PAIR_BITS-1:0] pair_ri;
+  logic [PAIR_BITS-1:0] pair_ir;
+  logic [15:0] c_re_s1;
+  logic [15:0] c_im_s1;
+  logic [32:0] w_re;
+  logic [32:0] w_im;
+
+  always_ff @(posedge clk) begin
+    pair_rr <= PAIR_BITS'(pack(compress(product_rows(33'(a_re), 16, b_re, 1'b0), 33, 1'b0), PAIR_SHAPE));
+    pair_ii <= PAIR_BITS'(pack(compress(product_rows(33'(a_im), 16, b_im, 1'b0), 33, 1'b0), PAIR_SHAPE));
+    pair_ri <= PAIR_BITS'(pack(compress(product_rows(33'(a_re), 16, b_im, 1'b0), 33, 1'b0), PAIR_SHAPE));
+    pair_ir <= PAIR_BITS'(pack(compress(product_rows(33'(a_im), 16, b_re, 1'b0), 33, 1'b0), PAIR_SHAPE));
+    c_re_s1 <= c_re;
+    c_im_s1 <= c_im;
+  end
+
+  logic [15:0] c_re_s2;
+  logic [15:0] c_im_s2;
+
+  always_ff @(posedge clk) begin
+    w_re <= 33'(unpack_sum(PACK_MAX'(pair_rr), PAIR_SHAPE)) - 33'(unpack_sum(PACK_MAX'(pair_ii), PAIR_SHAPE));
+    w_im <= 33'(unpack_sum(PACK_MAX'(pair_ri), PAIR_SHAPE)) + 33'(unpack_sum(PACK_MAX'(pair_ir), PAIR_SHAPE));
+    c_re_s2 <= c_re_s1;
+    c_im_s2 <= c_im_s1;
+  end
+
+  // S3 AND S4 TRIPLE PRODUCT P = W conj(X_c)
+
+  // |P| stays below 2^46.5, so 48 bits hold it exactly.
+  logic [CROSS_BITS-1:0] cross_rr;
+  logic [CROSS_BITS-1:0] cross_ii;
+  logic [CROSS_BITS-1:0] cross_ir;
+  logic [CROSS_BITS-1:0] cross_ri;
+  logic [47:0] p_re;
+  logic [47:0] p_im;
+
+  always_ff @(posedge clk) begin
+    cross_rr <= CROSS_BITS'(pack(compress(product_rows(w_re, 33, c_re_s2, 1'b0), 48, 1'b0), CROSS_SHAPE));
+    cross_ii <= CROSS_BITS'(pack(compress(product_rows(w_im, 33, c_im_s2, 1'b0), 48, 1'b0), CROSS_SHAPE));
+    cross_ir <= CROSS_BITS'(pack(compress(product_rows(w_im, 33, c_re_s2, 1'b0), 48, 1'b0), CROSS_SHAPE));
+    cross_ri <= CROSS_BITS'(pack(compress(product_rows(w_re, 33, c_im_s2, 1'b0), 48, 1'b0), CROSS_SHAPE));
+  end
+
+  always_ff @(posedge clk) begin
+    p_re <= unpack_sum(PACK_MAX'(cross_rr), CROSS_SHAPE) + unpack_sum(PACK_MAX'(cross_ii), CROSS_SHAPE);
+    p_im <= unpack_sum(PACK_MAX'(cross_ir), CROSS_SHAPE) - unpack_sum(PACK_MAX'(cross_ri), CROSS_SHAPE);
+  end
+
+  // S5 ROUNDING SHIFT
+
+  // For s from 0 to 63 the shift keeps the quotient, the guard bit s - 1 and
+  // the sticky OR below it. The quotient only matters through its low 14
+  // bits and whether the rest is a sign extension of them.
+  typedef struct packed {
+    logic        fits;
+    logic        negative;
+    logic [13:0] quotient;
+    logic        guard;
+    logic        sticky;
+  } shifted_t;
+
+  function automatic shifted_t rounding_shift(logic [47:0] value, logic [5:0] amount);
+    shifted_t result;
+    logic signed [48:0] extended;
+    logic [48:0] quotient;
+    logic [47:0] below;
+    extended = {value, 1'b0};
+    quotient = extended >>> amount;
+    below = 48'(((49'd1 << amount) - 49'd1) >> 1);
+    result.negative = value[47];
+    result.fits = (quotient[48:14] == '0) || (quotient[48:14] == '1);
+    result.quotient = quotient[14:1];
+    result.guard = quotient[0];
+    result.sticky = |(value & below);
+    return result;
+  endfunction
+
+  shifted_t shifted_re;
+  shifted_t shifted_im;
+
+  always_ff @(posedge clk) begin
+    shifted_re <= rounding_shift(p_re, stage_shift[STAGES-2]);
+    shifted_im <= rounding_shift(p_im, stage_shift[STAGES-2]);
+  end
+
+  // S6 OUTPUT REGISTER
+
+  function automatic logic [13:0] round_saturate(shifted_t value);
+    logic round_up;
+    round_up = value.guard & (value.sticky | value.quotient[0]);
+    if (!value.fits)
+      return value.negative ? 14'h2000 : 14'h1FFF;
+    else if (value.quotient == 14'h1FFF && round_up)
+      return 14'h1FFF;
+    else
+      return value.quotient + 14'(round_up);
+  endfunction
+
+  logic product;
+
+  assign product = stage_valid[STAGES-1] & ~rst;
+
+  always_ff @(posedge clk) begin
+    prod_valid <= product;
+    prod_lane <= product ? stage_lane[STAGES-1] : 3'd0;
+    prod_term <= product ? stage_term[STAGES-1] : 2'd0;
+    prod_data <= product ? {round_saturate(shifted_re), round_saturate(shifted_im)} : 28'd0;
+  end
+
+endmodule
