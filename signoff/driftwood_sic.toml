@@ -42,6 +42,16 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
