@@ -23,33 +23,56 @@ module basis #(
   // a carry row. Only the bits that can be nonzero are registered, so each
   // product also has a shape: the same rows built with every operand bit set.
   localparam int ROW_BITS = 48;
-  localparam int ROW_MAX = 17;
+  localparam int ROW_MAX = 9;
   localparam int PACK_MAX = 2 * ROW_BITS;
 
   typedef logic [ROW_BITS-1:0] row_t;
   typedef row_t rows_t [ROW_MAX];
 
-  // Signed product rows in the Baugh-Wooley form: every row but the last
-  // inverts its top bit, the last inverts all others, and one constant row
-  // completes the sum modulo 2^ROW_BITS.
+  // Signed product rows in radix-4 Booth form. Row k is digit k of the
+  // multiplier times the multiplicand, inverted when the digit is negative,
+  // with its sign bit inverted in turn. The +1 of each negation sits in the
+  // free low places of the next row, and one constant row completes the sign
+  // extension modulo 2^ROW_BITS.
   function automatic rows_t product_rows(logic [32:0] multiplicand, int width, logic [15:0] multiplier,
                                          logic shape);
     rows_t rows;
     row_t row_bits;
+    logic [16:0] digits;
+    logic [33:0] extended;
+    logic one;
+    logic two;
+    logic negative;
     logic partial;
+    longint constant;
     rows = '{default: '0};
-    for (int row = 0; row < 16; row++) begin
+    digits = {multiplier, 1'b0};
+    extended = '0;
+    for (int column = 0; column < 34; column++)
+      extended[column] = multiplicand[column < width ? column : width - 1];
+    constant = 0;
+    for (int row = 0; row < 8; row++) begin
+      one = digits[2 * row + 1] ^ digits[2 * row];
+      two = (digits[2 * row + 2] & ~digits[2 * row + 1] & ~digits[2 * row])
+          | (~digits[2 * row + 2] & digits[2 * row + 1] & digits[2 * row]);
+      negative = digits[2 * row + 2];
       row_bits = '0;
-      for (int column = 0; column < 33; column++)
-        if (column < width) begin
-          partial = multiplier[row] & multiplicand[column];
-          if ((row == 15) != (column == width - 1))
+      for (int column = 0; column <= 33; column++)
+        if (column <= width) begin
+          partial = (one & extended[column]) | (two & (column > 0 ? extended[column - 1] : 1'b0));
+          partial = partial ^ negative;
+          if (column == width)
             partial = ~partial;
-          row_bits[row + column] = shape | partial;
+          row_bits[2 * row + column] = shape | partial;
         end
+      if (row > 0)
+        row_bits[2 * row - 2] = shape | digits[2 * row];
       rows[row] = row_bits;
+      constant = constant - (64'sd1 <<< (width + 2 * row));
     end
-    rows[16] = ROW_BITS'((64'd1 << (width - 1)) + (64'd1 << 15) - (64'd1 << (width + 15)));
+    row_bits = ROW_BITS'(constant);
+    row_bits[14] = shape | digits[16];
+    rows[8] = row_bits;
     return rows;
   endfunction
 
@@ -64,7 +87,7 @@ module basis #(
     for (int index = 0; index < ROW_MAX; index++)
       rows[index] = rows[index] & keep;
     left = ROW_MAX;
-    for (int level = 0; level < 6; level++) begin
+    for (int level = 0; level < 4; level++) begin
       groups = left / 3;
       next = '{default: '0};
       for (int group = 0; group < ROW_MAX / 3; group++) begin
