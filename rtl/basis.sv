@@ -256,9 +256,9 @@ module basis #(
   logic       field_valid;
   logic [2:0] field_lane;
   logic [1:0] field_term;
-  logic [3:0] field_a;
-  logic [3:0] field_b;
-  logic [3:0] field_c;
+  logic [15:0] field_a;
+  logic [15:0] field_b;
+  logic [15:0] field_c;
   logic [5:0] field_shift;
 
   always_ff @(posedge clk) begin
@@ -271,9 +271,9 @@ module basis #(
   always_ff @(posedge clk) begin
     field_lane <= count_lane;
     field_term <= count_term;
-    field_a <= first;
-    field_b <= second;
-    field_c <= first + second - k;
+    field_a <= 16'd1 << first;
+    field_b <= 16'd1 << second;
+    field_c <= 16'd1 << 4'(first + second - k);
     field_shift <= shift;
   end
 
@@ -315,13 +315,19 @@ module basis #(
   logic signed [15:0] c_re;
   logic signed [15:0] c_im;
 
+  // The fields come decoded, so each read is an AND-OR over the entries.
+  function automatic logic [31:0] select(logic [31:0] entries [16], logic [15:0] one_hot);
+    logic [31:0] value;
+    value = '0;
+    for (int entry = 0; entry < 16; entry++)
+      value = value | (entries[entry] & {32{one_hot[entry]}});
+    return value;
+  endfunction
+
   always_ff @(posedge clk) begin
-    a_re <= vector[field_a][15:0];
-    a_im <= vector[field_a][31:16];
-    b_re <= vector[field_b][15:0];
-    b_im <= vector[field_b][31:16];
-    c_re <= vector[field_c][15:0];
-    c_im <= vector[field_c][31:16];
+    {a_im, a_re} <= select(vector, field_a);
+    {b_im, b_re} <= select(vector, field_b);
+    {c_im, c_re} <= select(vector, field_c);
   end
 
   // S1 AND S2 FIRST PAIR W = X_a X_b
