@@ -114,12 +114,59 @@ module recip (
     return sum;
   endfunction
 
+  // Radix-4 Booth rows of x times y, both signed, x in x_bits and y in
+  // 2 digits bits. Row k is digit k times x, inverted when the digit is
+  // negative, with its top bit inverted in turn. The +1 of a negative digit
+  // sits in the free low places of the next row. The +1 of the last digit and
+  // the sign-extension constant are left to the caller.
+  function automatic rows_t booth_rows(logic [19:0] x, int x_bits, logic [19:0] y, int digits, logic shape);
+    rows_t rows;
+    row_t row_bits;
+    logic [20:0] triplets;
+    logic one;
+    logic two;
+    logic negative;
+    logic partial;
+    rows = '{default: '0};
+    triplets = {y, 1'b0};
+    for (int row = 0; row < 10; row++)
+      if (row < digits) begin
+        one = triplets[2 * row + 1] ^ triplets[2 * row];
+        two = (triplets[2 * row + 2] & ~triplets[2 * row + 1] & ~triplets[2 * row])
+            | (~triplets[2 * row + 2] & triplets[2 * row + 1] & triplets[2 * row]);
+        negative = triplets[2 * row + 2];
+        row_bits = '0;
+        for (int column = 0; column <= 20; column++)
+          if (column <= x_bits && 2 * row + column < ROW_BITS) begin
+            partial = (one & x[column < x_bits ? column : x_bits - 1])
+                    | (two & (column > 0 ? x[column - 1] : 1'b0));
+            partial = partial ^ negative;
+            if (column == x_bits)
+              partial = ~partial;
+            row_bits[2 * row + column] = shape | partial;
+          end
+        if (row > 0)
+          row_bits[2 * row - 2] = shape | triplets[2 * row];
+        rows[row] = row_bits;
+      end
+    return rows;
+  endfunction
+
+  function automatic longint booth_constant(int x_bits, int digits);
+    longint constant;
+    constant = 0;
+    for (int row = 0; row < digits; row++)
+      constant = constant - (64'sd1 <<< (x_bits + 2 * row));
+    return constant;
+  endfunction
+
   // SEED TABLES
 
   // Index i covers f in [2^17 + 2^12 i, 2^17 + 2^12 (i + 1)). Beside the seed
   // S[i] the tables hold 2^18 - S[i] and the first Newton-Raphson error at
   // f = 2^17 + 2^12 i, so that the first product needs only the low 12 bits
-  // of f. The error entry also carries the 2^18 that completes ~g below.
+  // of f. The error entry also carries the 2^18 that completes ~g below and
+  // the sign extension of that product's Booth rows.
   function automatic logic [17:0] seed_value(int index);
     longint divisor;
     divisor = 65 + 2 * index;
@@ -145,7 +192,8 @@ module recip (
     longint base;
     for (int index = 0; index < 32; index++) begin
       base = (64'd1 << 17) + 64'(index) * (64'd1 << 12);
-      table_bits[30 * index +: 30] = 30'((64'd1 << 35) - base * 64'(seed_value(index)) + (64'd1 << 18));
+      table_bits[30 * index +: 30] = 30'((64'd1 << 35) - base * 64'(seed_value(index)) + (64'd1 << 18)
+                                         + booth_constant(18, 7));
     end
     return table_bits;
   endfunction
@@ -162,43 +210,34 @@ module recip (
                                         logic shape);
     rows_t rows;
     logic [29:0] error_bits;
+    logic [11:0] g_inverse;
     error_bits = shape ? '1 : error;
-    rows = '{default: '0};
-    for (int bit_index = 0; bit_index < 12; bit_index++)
-      rows[bit_index] = place(operand(g[bit_index] ? {1'b0, complement} : '0, shape), bit_index);
-    rows[0] = rows[0] | place(operand({6'd0, ~g}, shape) & 18'hFFF, 18);
-    rows[12] = row_t'(error_bits);
+    g_inverse = shape ? '1 : ~g;
+    rows = booth_rows(20'(complement), 18, 20'(g), 7, shape);
+    rows[7] = row_t'(error_bits);
+    rows[8] = place({6'd0, g_inverse}, 18);
     return rows;
   endfunction
 
-  // S (2^17 + d0) modulo 2^35 with d0 = q0 + up0. The row of the sign bit of
-  // q0 takes ~S, and the constants that complete the negation sit in free
-  // places of other rows.
+  // S (2^17 + d0) modulo 2^35 with d0 = q0 + up0 and q0 signed.
   function automatic rows_t step0_rows(logic [17:0] seed, logic [11:0] q0, logic up0, logic shape);
     rows_t rows;
-    logic [17:0] seed_inverse;
-    seed_inverse = ~seed;
-    rows = '{default: '0};
-    for (int bit_index = 0; bit_index < 11; bit_index++)
-      rows[bit_index] = place(operand(q0[bit_index] ? seed : '0, shape), bit_index);
-    rows[0] = rows[0] | place({12'd0, {6{shape | q0[11]}}}, 29);
-    rows[11] = place(operand(q0[11] ? seed_inverse : '0, shape), 11);
-    rows[12] = place(operand(seed, shape), 17) | place({17'd0, shape | q0[11]}, 11);
-    rows[13] = place(operand(up0 ? seed : '0, shape), 0);
+    rows = booth_rows(20'(seed), 19, 20'($signed(q0)), 6, shape);
+    rows[6] = place(operand(seed, shape), 17) | place({17'd0, shape | q0[11]}, 10);
+    rows[7] = place(operand(up0 ? seed : '0, shape), 0) | row_t'(booth_constant(19, 6));
     return rows;
   endfunction
 
   // e1 = 2^35 - f y1 modulo 2^24 with y1 = q1 + up1 still apart, as f ~q1
-  // plus f ~up1 less f 2^18.
-  function automatic rows_t error1_rows(logic [17:0] f, logic [17:0] q1, logic up1, logic shape);
+  // plus f ~up1 less f 2^18. The last term comes in as -f[5:0] modulo 2^6.
+  function automatic rows_t error1_rows(logic [17:0] f, logic [17:0] q1, logic up1, logic [5:0] f_negative,
+                                        logic shape);
     rows_t rows;
-    logic [5:0] f_inverse;
-    f_inverse = ~f[5:0];
-    rows = '{default: '0};
-    for (int bit_index = 0; bit_index < 18; bit_index++)
-      rows[bit_index] = place(operand(q1[bit_index] ? '0 : f, shape), bit_index);
-    rows[0] = rows[0] | place(18'd1, 18);
-    rows[18] = place(operand(up1 ? '0 : f, shape), 0) | place({12'd0, shape ? 6'h3F : f_inverse}, 18);
+    logic [17:0] q1_inverse;
+    q1_inverse = ~q1;
+    rows = booth_rows(20'(f), 19, 20'(q1_inverse), 10, shape);
+    rows[10] = place(operand(up1 ? '0 : f, shape), 0) | place({12'd0, shape ? 6'h3F : f_negative}, 18);
+    rows[11] = row_t'(booth_constant(19, 10));
     return rows;
   endfunction
 
@@ -206,30 +245,30 @@ module recip (
   // and fits six signed bits.
   function automatic rows_t step1_rows(logic [17:0] y1, logic [5:0] q2, logic up2, logic shape);
     rows_t rows;
-    logic [17:0] y1_inverse;
-    y1_inverse = ~y1;
-    rows = '{default: '0};
-    for (int bit_index = 0; bit_index < 5; bit_index++)
-      rows[bit_index] = place(operand(q2[bit_index] ? y1 : '0, shape), bit_index);
-    rows[5] = place(operand(q2[5] ? y1_inverse : '0, shape), 5);
-    rows[6] = place(operand(y1, shape), 17) | place({17'd0, shape | q2[5]}, 5);
-    rows[7] = place(operand(up2 ? y1 : '0, shape), 0) | place({5'd0, {13{shape | q2[5]}}}, 23);
+    rows = booth_rows(20'(y1), 19, 20'($signed(q2)), 3, shape);
+    rows[3] = place(operand(y1, shape), 17) | place({17'd0, shape | q2[5]}, 4);
+    rows[4] = place(operand(up2 ? y1 : '0, shape), 0) | row_t'(booth_constant(19, 3));
     return rows;
   endfunction
 
   function automatic rows_t scale_rows(logic [16:0] step_size, logic [17:0] y2, logic shape);
     rows_t rows;
-    rows = '{default: '0};
-    for (int bit_index = 0; bit_index < 17; bit_index++)
-      rows[bit_index] = place(operand(step_size[bit_index] ? y2 : '0, shape), bit_index);
+    rows = booth_rows(20'(y2), 19, 20'(step_size), 9, shape);
+    rows[9] = row_t'(booth_constant(19, 9));
     return rows;
   endfunction
 
-  localparam rows_t ERROR0_SHAPE = compress(error0_rows('0, '0, '0, 1'b1), 13, 30, 1'b1);
-  localparam rows_t STEP0_SHAPE = compress(step0_rows('0, '0, 1'b0, 1'b1), 14, 35, 1'b1);
-  localparam rows_t ERROR1_SHAPE = compress(error1_rows('0, '0, 1'b0, 1'b1), 19, 24, 1'b1);
-  localparam rows_t STEP1_SHAPE = compress(step1_rows('0, '0, 1'b0, 1'b1), 8, 36, 1'b1);
-  localparam rows_t SCALE_SHAPE = compress(scale_rows('0, '0, 1'b1), 17, 35, 1'b1);
+  localparam int ERROR0_ROWS = 9;
+  localparam int STEP0_ROWS = 8;
+  localparam int ERROR1_ROWS = 12;
+  localparam int STEP1_ROWS = 5;
+  localparam int SCALE_ROWS = 10;
+
+  localparam rows_t ERROR0_SHAPE = compress(error0_rows('0, '0, '0, 1'b1), ERROR0_ROWS, 30, 1'b1);
+  localparam rows_t STEP0_SHAPE = compress(step0_rows('0, '0, 1'b0, 1'b1), STEP0_ROWS, 35, 1'b1);
+  localparam rows_t ERROR1_SHAPE = compress(error1_rows('0, '0, 1'b0, '0, 1'b1), ERROR1_ROWS, 24, 1'b1);
+  localparam rows_t STEP1_SHAPE = compress(step1_rows('0, '0, 1'b0, 1'b1), STEP1_ROWS, 36, 1'b1);
+  localparam rows_t SCALE_SHAPE = compress(scale_rows('0, '0, 1'b1), SCALE_ROWS, 35, 1'b1);
 
   localparam int ERROR0_BITS = live_bits(ERROR0_SHAPE);
   localparam int STEP0_BITS = live_bits(STEP0_SHAPE);
@@ -347,7 +386,7 @@ module recip (
   logic [17:0] seed_s6;
 
   always_ff @(posedge clk)
-    error0_s5 <= ERROR0_BITS'(pack(compress(error0_rows(f_pipe[4][11:0], complement_s4, error_s4, 1'b0), 13, 30,
+    error0_s5 <= ERROR0_BITS'(pack(compress(error0_rows(f_pipe[4][11:0], complement_s4, error_s4, 1'b0), ERROR0_ROWS, 30,
                                             1'b0), ERROR0_SHAPE));
 
   assign e0 = 30'(unpack_sum(PACK_MAX'(error0_s5), ERROR0_SHAPE));
@@ -365,15 +404,17 @@ module recip (
   logic [34:0] z0;
   logic [17:0] q1_s8;
   logic        up1_s8;
+  logic [5:0]  f_negative_s8;
 
   always_ff @(posedge clk)
-    step0_s7 <= STEP0_BITS'(pack(compress(step0_rows(seed_s6, q0_s6, up0_s6, 1'b0), 14, 35, 1'b0), STEP0_SHAPE));
+    step0_s7 <= STEP0_BITS'(pack(compress(step0_rows(seed_s6, q0_s6, up0_s6, 1'b0), STEP0_ROWS, 35, 1'b0), STEP0_SHAPE));
 
   assign z0 = 35'(unpack_sum(PACK_MAX'(step0_s7), STEP0_SHAPE));
 
   always_ff @(posedge clk) begin
     q1_s8 <= z0[34:17];
     up1_s8 <= z0[16] & (z0[17] | (|z0[15:0]));
+    f_negative_s8 <= -f_pipe[7][5:0];
   end
 
   // S9 AND S10 SECOND ERROR
@@ -385,7 +426,8 @@ module recip (
   logic        up2_s10;
 
   always_ff @(posedge clk) begin
-    error1_s9 <= ERROR1_BITS'(pack(compress(error1_rows({1'b1, f_pipe[8]}, q1_s8, up1_s8, 1'b0), 19, 24, 1'b0),
+    error1_s9 <= ERROR1_BITS'(pack(compress(error1_rows({1'b1, f_pipe[8]}, q1_s8, up1_s8, f_negative_s8, 1'b0),
+                                   ERROR1_ROWS, 24, 1'b0),
                                    ERROR1_SHAPE));
     y1_pipe[9] <= q1_s8 + 18'(up1_s8);
     y1_pipe[10] <= y1_pipe[9];
@@ -410,7 +452,7 @@ module recip (
   logic [16:0] y2_pipe [13:15];
 
   always_ff @(posedge clk)
-    step1_s11 <= STEP1_BITS'(pack(compress(step1_rows(y1_pipe[10], q2_s10, up2_s10, 1'b0), 8, 36, 1'b0),
+    step1_s11 <= STEP1_BITS'(pack(compress(step1_rows(y1_pipe[10], q2_s10, up2_s10, 1'b0), STEP1_ROWS, 36, 1'b0),
                                   STEP1_SHAPE));
 
   assign z1 = unpack_sum(PACK_MAX'(step1_s11), STEP1_SHAPE);
@@ -438,7 +480,7 @@ module recip (
   logic        up4_s15;
 
   always_ff @(posedge clk)
-    scale_s14 <= SCALE_BITS'(pack(compress(scale_rows(mu, {1'b1, y2_pipe[13]}, 1'b0), 17, 35, 1'b0), SCALE_SHAPE));
+    scale_s14 <= SCALE_BITS'(pack(compress(scale_rows(mu, {1'b1, y2_pipe[13]}, 1'b0), SCALE_ROWS, 35, 1'b0), SCALE_SHAPE));
 
   assign scaled = 35'(unpack_sum(PACK_MAX'(scale_s14), SCALE_SHAPE));
 
