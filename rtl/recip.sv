@@ -114,39 +114,44 @@ module recip (
     return sum;
   endfunction
 
-  // Radix-4 Booth rows of x times y, both signed, x in x_bits and y in
-  // 2 digits bits. Row k is digit k times x, inverted when the digit is
+  // Radix-4 Booth digits of y, signed in 2 digits bits: one, two and
+  // negative for each digit, three bits a digit from the lowest.
+  function automatic logic [29:0] booth_digits(logic [19:0] y);
+    logic [29:0] encoded;
+    logic [20:0] triplets;
+    triplets = {y, 1'b0};
+    for (int digit = 0; digit < 10; digit++) begin
+      encoded[3 * digit] = triplets[2 * digit + 1] ^ triplets[2 * digit];
+      encoded[3 * digit + 1] = (triplets[2 * digit + 2] & ~triplets[2 * digit + 1] & ~triplets[2 * digit])
+                             | (~triplets[2 * digit + 2] & triplets[2 * digit + 1] & triplets[2 * digit]);
+      encoded[3 * digit + 2] = triplets[2 * digit + 2];
+    end
+    return encoded;
+  endfunction
+
+  // Row k is digit k times x (signed in x_bits), inverted when the digit is
   // negative, with its top bit inverted in turn. The +1 of a negative digit
   // sits in the free low places of the next row. The +1 of the last digit and
   // the sign-extension constant are left to the caller.
-  function automatic rows_t booth_rows(logic [19:0] x, int x_bits, logic [19:0] y, int digits, logic shape);
+  function automatic rows_t booth_rows(logic [19:0] x, int x_bits, logic [29:0] encoded, int digits, logic shape);
     rows_t rows;
     row_t row_bits;
-    logic [20:0] triplets;
-    logic one;
-    logic two;
-    logic negative;
     logic partial;
     rows = '{default: '0};
-    triplets = {y, 1'b0};
     for (int row = 0; row < 10; row++)
       if (row < digits) begin
-        one = triplets[2 * row + 1] ^ triplets[2 * row];
-        two = (triplets[2 * row + 2] & ~triplets[2 * row + 1] & ~triplets[2 * row])
-            | (~triplets[2 * row + 2] & triplets[2 * row + 1] & triplets[2 * row]);
-        negative = triplets[2 * row + 2];
         row_bits = '0;
         for (int column = 0; column <= 20; column++)
           if (column <= x_bits && 2 * row + column < ROW_BITS) begin
-            partial = (one & x[column < x_bits ? column : x_bits - 1])
-                    | (two & (column > 0 ? x[column - 1] : 1'b0));
-            partial = partial ^ negative;
+            partial = (encoded[3 * row] & x[column < x_bits ? column : x_bits - 1])
+                    | (encoded[3 * row + 1] & (column > 0 ? x[column - 1] : 1'b0));
+            partial = partial ^ encoded[3 * row + 2];
             if (column == x_bits)
               partial = ~partial;
             row_bits[2 * row + column] = shape | partial;
           end
         if (row > 0)
-          row_bits[2 * row - 2] = shape | triplets[2 * row];
+          row_bits[2 * row - 2] = shape | encoded[3 * row - 1];
         rows[row] = row_bits;
       end
     return rows;
@@ -213,7 +218,7 @@ module recip (
     logic [11:0] g_inverse;
     error_bits = shape ? '1 : error;
     g_inverse = shape ? '1 : ~g;
-    rows = booth_rows(20'(complement), 18, 20'(g), 7, shape);
+    rows = booth_rows(20'(complement), 18, booth_digits(20'(g)), 7, shape);
     rows[7] = row_t'(error_bits);
     rows[8] = place({6'd0, g_inverse}, 18);
     return rows;
@@ -222,7 +227,7 @@ module recip (
   // S (2^17 + d0) modulo 2^35 with d0 = q0 + up0 and q0 signed.
   function automatic rows_t step0_rows(logic [17:0] seed, logic [11:0] q0, logic up0, logic shape);
     rows_t rows;
-    rows = booth_rows(20'(seed), 19, 20'($signed(q0)), 6, shape);
+    rows = booth_rows(20'(seed), 19, booth_digits(20'($signed(q0))), 6, shape);
     rows[6] = place(operand(seed, shape), 17) | place({17'd0, shape | q0[11]}, 10);
     rows[7] = place(operand(up0 ? seed : '0, shape), 0) | row_t'(booth_constant(19, 6));
     return rows;
@@ -235,7 +240,7 @@ module recip (
     rows_t rows;
     logic [17:0] q1_inverse;
     q1_inverse = ~q1;
-    rows = booth_rows(20'(f), 19, 20'(q1_inverse), 10, shape);
+    rows = booth_rows(20'(f), 19, booth_digits(20'(q1_inverse)), 10, shape);
     rows[10] = place(operand(up1 ? '0 : f, shape), 0) | place({12'd0, shape ? 6'h3F : f_negative}, 18);
     rows[11] = row_t'(booth_constant(19, 10));
     return rows;
@@ -245,15 +250,16 @@ module recip (
   // and fits six signed bits.
   function automatic rows_t step1_rows(logic [17:0] y1, logic [5:0] q2, logic up2, logic shape);
     rows_t rows;
-    rows = booth_rows(20'(y1), 19, 20'($signed(q2)), 3, shape);
+    rows = booth_rows(20'(y1), 19, booth_digits(20'($signed(q2))), 3, shape);
     rows[3] = place(operand(y1, shape), 17) | place({17'd0, shape | q2[5]}, 4);
     rows[4] = place(operand(up2 ? y1 : '0, shape), 0) | row_t'(booth_constant(19, 3));
     return rows;
   endfunction
 
-  function automatic rows_t scale_rows(logic [16:0] step_size, logic [17:0] y2, logic shape);
+  // mu arrives as its nine Booth digits, encoded at the input register.
+  function automatic rows_t scale_rows(logic [26:0] step_digits, logic [17:0] y2, logic shape);
     rows_t rows;
-    rows = booth_rows(20'(y2), 19, 20'(step_size), 9, shape);
+    rows = booth_rows(20'(y2), 19, 30'(step_digits), 9, shape);
     rows[9] = row_t'(booth_constant(19, 9));
     return rows;
   endfunction
@@ -307,12 +313,12 @@ module recip (
 
   logic [32:0] value_s0;
   logic [31:0] delta;
-  logic [16:0] mu;
+  logic [26:0] mu_digits;
 
   always_ff @(posedge clk) begin
     value_s0 <= req_value;
     delta <= sh_reg;
-    mu <= sh_step;
+    mu_digits <= 27'(booth_digits(20'(sh_step)));
   end
 
   // S1 REGULARIZED SUM
@@ -480,7 +486,7 @@ module recip (
   logic        up4_s15;
 
   always_ff @(posedge clk)
-    scale_s14 <= SCALE_BITS'(pack(compress(scale_rows(mu, {1'b1, y2_pipe[13]}, 1'b0), SCALE_ROWS, 35, 1'b0), SCALE_SHAPE));
+    scale_s14 <= SCALE_BITS'(pack(compress(scale_rows(mu_digits, {1'b1, y2_pipe[13]}, 1'b0), SCALE_ROWS, 35, 1'b0), SCALE_SHAPE));
 
   assign scaled = 35'(unpack_sum(PACK_MAX'(scale_s14), SCALE_SHAPE));
 
