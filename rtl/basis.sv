@@ -190,7 +190,7 @@ module basis #(
   // SUBBAND VECTOR
 
   // Subband q reaches the input register at fc 41 + q, and the vector is
-  // read from fc 61 to 78, well before the next frame overwrites it.
+  // read from fc 61 to 80, well before the next frame overwrites it.
   logic [31:0] vector [16];
 
   always_ff @(posedge clk)
@@ -200,8 +200,9 @@ module basis #(
   // PRODUCT SEQUENCE
 
   // Product n = 3i + j is counted at fc 60 + n, takes its fields at 61 + n,
-  // its operands at 62 + n and leaves the output register at 68 + n. The
-  // registered fc lags the frame cycle by one.
+  // X_a and X_b at 62 + n, X_c at 64 + n, where the triple product first
+  // needs it, and leaves the output register at 68 + n. The registered fc
+  // lags the frame cycle by one.
   localparam logic [7:0] START_FC = 8'd58;
 
   logic       count_valid;
@@ -258,7 +259,7 @@ module basis #(
   logic [1:0] field_term;
   logic [15:0] field_a;
   logic [15:0] field_b;
-  logic [15:0] field_c;
+  logic [3:0]  field_c;
   logic [5:0] field_shift;
 
   always_ff @(posedge clk) begin
@@ -273,7 +274,7 @@ module basis #(
     field_term <= count_term;
     field_a <= 16'd1 << first;
     field_b <= 16'd1 << second;
-    field_c <= 16'd1 << 4'(first + second - k);
+    field_c <= first + second - k;
     field_shift <= shift;
   end
 
@@ -312,10 +313,10 @@ module basis #(
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
-  logic signed [15:0] c_re;
-  logic signed [15:0] c_im;
+  logic [3:0]         c_index_s0;
 
-  // The fields come decoded, so each read is an AND-OR over the entries.
+  // The a and b fields come decoded, so each read is an AND-OR over the
+  // entries.
   function automatic logic [31:0] select(logic [31:0] entries [16], logic [15:0] one_hot);
     logic [31:0] value;
     value = '0;
@@ -327,7 +328,7 @@ module basis #(
   always_ff @(posedge clk) begin
     {a_im, a_re} <= select(vector, field_a);
     {b_im, b_re} <= select(vector, field_b);
-    {c_im, c_re} <= select(vector, field_c);
+    c_index_s0 <= field_c;
   end
 
   // S1 AND S2 FIRST PAIR W = X_a X_b
@@ -336,8 +337,7 @@ module basis #(
   logic [PAIR_BITS-1:0] pair_ii;
   logic [PAIR_BITS-1:0] pair_ri;
   logic [PAIR_BITS-1:0] pair_ir;
-  logic [15:0] c_re_s1;
-  logic [15:0] c_im_s1;
+  logic [3:0]  c_index_s1;
   logic [32:0] w_re;
   logic [32:0] w_im;
 
@@ -346,8 +346,7 @@ module basis #(
     pair_ii <= PAIR_BITS'(pack(compress(product_rows(33'(a_im), 16, b_im, 1'b0), 33, 1'b0), PAIR_SHAPE));
     pair_ri <= PAIR_BITS'(pack(compress(product_rows(33'(a_re), 16, b_im, 1'b0), 33, 1'b0), PAIR_SHAPE));
     pair_ir <= PAIR_BITS'(pack(compress(product_rows(33'(a_im), 16, b_re, 1'b0), 33, 1'b0), PAIR_SHAPE));
-    c_re_s1 <= c_re;
-    c_im_s1 <= c_im;
+    c_index_s1 <= c_index_s0;
   end
 
   logic [15:0] c_re_s2;
@@ -356,8 +355,7 @@ module basis #(
   always_ff @(posedge clk) begin
     w_re <= 33'(unpack_sum(PACK_MAX'(pair_rr), PAIR_SHAPE)) - 33'(unpack_sum(PACK_MAX'(pair_ii), PAIR_SHAPE));
     w_im <= 33'(unpack_sum(PACK_MAX'(pair_ri), PAIR_SHAPE)) + 33'(unpack_sum(PACK_MAX'(pair_ir), PAIR_SHAPE));
-    c_re_s2 <= c_re_s1;
-    c_im_s2 <= c_im_s1;
+    {c_im_s2, c_re_s2} <= select(vector, 16'd1 << c_index_s1);
   end
 
   // S3 AND S4 TRIPLE PRODUCT P = W conj(X_c)
