@@ -65,6 +65,17 @@ set from trial synthesis (see `Size`_).
      - ``clk_reg`` handshake and the crossing into ``clk``
      - none
 
+Size
+----
+
+The first synthesis of the whole block, at the planned four lanes, gave
+101,041 cells (16,539 registers, 16,307 um2 with the 14 macros), and its
+trial placement 105,676 placed cells. A lane is about 13,800 placed cells, so
+three lanes come to about 92,000 placed cells and two to about 78,000. Three
+is nearest the planned 88,000, and ``LANES`` defaults to 3, with 12 macros.
+At three lanes synthesis gives 89,718 cells and placement 94,046 (see
+``runs/``). The outline is derived from that placement (Floorplan).
+
 Data flow
 ---------
 

@@ -4,11 +4,11 @@ set site_width 0.054
 set row_height 0.27
 set top_signal_layer M7
 
-set lanes 4
+set lanes 3
 set macro_area [expr {$lanes * (8.36 * 28.0 + 14.63 * 6.0) + 3 * (8.36 * 42.0 + 5.51 * 11.2)}]
-set netlist_cell_area 13887.6
+set netlist_cell_area 12234.9
 set placement_growth 1.145
-set macro_inputs 925
+set macro_inputs 747
 set hold_buffers_per_input 5
 set hold_buffer_area 0.0729
 set clock_tree_growth 0.03

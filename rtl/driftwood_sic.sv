@@ -1,6 +1,6 @@
 // Driftwood-SIC top level: units, reset distribution, clock gates and the shared buses.
 module driftwood_sic #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        clk_reg,
