@@ -625,3 +625,81 @@ reset ``rst`` from the top's reset distribution.
 The lane's coefficient window is served in the quiet window, or at once
 when the lane is not in a step. The request bus carries the lane's own index
 in ``req_lane``, and a lane takes the answer whose ``rsp_lane`` is its own.
+
+Floorplan
+---------
+
+The block is a 4:1 rectangle between the transmit front end (north) and the
+receive front end (south). The die is the core, with no margin, so the rows
+fix the height. ``flow/settings.tcl`` derives the outline from the netlist:
+
+* cell area of the three-lane netlist: 12,234.9 um2 (macros 2,204.1 um2);
+* growth to placement, measured on the trial placement (scan flops, copies
+  of broadcast registers, repair): 14.5%, so 14,009 um2;
+* clock tree and later repair: 3% of the netlist area, 367 um2;
+* hold buffers on the 747 macro inputs: five buffers of 0.0729 um2 each,
+  272 um2;
+* (14,649 + 2,204) / 0.63 = 26,750 um2, which at 4:1 gives 303 rows of
+  0.27 um (81.81 um) by 6,056 sites of 0.054 um (327.02 um).
+
+The trial placement then has 61.1% utilization, about 63.5% with the tree and
+hold buffers in.
+
+Columns are sized from what each holds, at one density: a west strip of
+6.2 um for ``u_regport`` and ``u_regs`` next to their pins, lane 0 west of
+the centre band and lanes 1 and 2 east of it, 44.3 um each, and a centre band
+of 188 um (57% of the width) for the three filterbanks, the basis generator,
+the reciprocal and the sequencer. The band is wider than the planned 40%
+because the filterbanks came out larger than estimated.
+
+* ``u_afb_tx``'s ring stands flush north at the band's west edge and its taps
+  flush north at the east end. ``u_afb_rx``'s ring stands flush south one
+  ring width further east, so that the two 42 um rings share no x range in
+  the 81.8 um height. ``u_sfb``'s ring is flush south at the band's east edge,
+  and the receive and synthesis taps stand back to back in the middle of the
+  south edge.
+* Each lane's bank and history are flush north in its column.
+* Macro pins are all on M4 at one edge, so macros are R0 or MY, with the pin
+  edges of each unit's two macros facing its logic. A 1 um keep-out surrounds
+  every macro.
+* Pins: clocks, resets, the register port and scan on the west edge on M4
+  and M6; ``txref_*`` on the north edge over ``u_afb_tx``; ``rxin_*`` and
+  ``rxout_*`` on the south edge over ``u_afb_rx`` and ``u_sfb``, on M5 and M7.
+* Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, and an M8 and M9 mesh
+  of 1.6 um straps (19.2 and 20 um pitch) that carries VDD and VSS and forms
+  the block pins. Signals use M1 to M7.
+
+Clocking
+--------
+
+``clk`` enters mid-height on the west edge. Each lane and each filterbank has
+its own clock gate, and the macros hang on the register tree, not on a tree
+of their own, because a separate macro tree clocked them far ahead of their
+flops. We aim at 30 ps of skew. ``clk_reg`` clocks only ``u_regport``'s
+port half on the west edge. The two clocks are asynchronous: every crossing
+goes through a two-flop synchronizer or is qualified by one, and keeps a
+678 ps bound.
+
+Timing budget
+-------------
+
+A stage at SS has 678 ps. The scan flop takes 69 ps from clock to output and
+25 ps of setup in LVT (94 and 33 in RVT), and 5% derate, 20 ps of setup
+uncertainty and 30 ps of skew take the rest of the margin, which leaves about
+490 ps of logic a stage. An 18x14 multiply takes about 690 ps in LVT, so
+every multiply is split into partial products registered in one stage and
+summed in the next. Each macro input is driven straight from a register in
+its wrapper, because the 50 ps of hold that the macros need is met by
+buffers that leave no room for logic on those paths.
+
+The step budget is 192 cycles from the first filter-pass read to the last
+coefficient write. The lane's schedule (Lane step) uses 141: the filter pass
+and its sums to L + 49, the E request at L + 48, alpha by L + 57, z written
+by L + 85, q by L + 89, the R request at L + 92 and its answer at L + 114
+(the request register, the reciprocal's 20 stages and the answer register),
+g by L + 121, and the last coefficient write at L + 148. That leaves 51
+cycles, so 25 more registers each way between a lane and ``u_recip`` would
+still fit.
+
+The latency budget is 2,200 cycles. The prototype pair's group delay is
+1,524 cycles, and the pipeline adds 253 (Latency), so 423 cycles remain.
