@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_reg to clk, placed by the scan stitching"
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
