@@ -1,26 +1,51 @@
 Runs
 ====
 
-Each row is one run of a flow step, with its record beside this file. Cells
-and area are the synthesis counts (macros included), and the slack is the
-synthesis estimate of the layout at 678 ps unless the row says otherwise.
+Each row is one run of the flow, with its record beside this file. Cells and
+area are those of the last stage reached (at synthesis with the macros, at
+placement the standard cells alone). Slack is setup at SS against 678 ps:
+synthesis's estimate of the layout, or placed timing with ideal clocks.
 
 .. list-table::
    :header-rows: 1
 
    * - Record
-     - Step
-     - RTL
+     - Stage reached
      - LANES
      - Cells
      - Area (um2)
-     - Worst slack (ps)
-     - Outcome
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
    * - `synth-01 <synth-01.rst>`_
-     - synthesis, first full design
-     - 6788889 and uncommitted units
+     - synthesis
      - 4
      - 97,523
      - 15,996
-     - -69
-     - equal to the RTL; two transform stages miss the clock
+     - -69 (estimate)
+     -
+     -
+     -
+     -
+   * - `place-01 <place-01.rst>`_
+     - placement
+     - 4
+     - 105,676
+     - 15,771
+     - -20.9
+     - -1,598
+     - not measured
+     -
+     -
+   * - `place-02 <place-02.rst>`_
+     - placement
+     - 3
+     - 94,046
+     - 14,135
+     - +17.0
+     - 0
+     - not measured
+     -
+     -
