@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/driftwood_sic.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all ci bench early signoff clean
+.PHONY: all ci bench early signoff clean model-check mutants
 
 all: synth layout eqcheck signoff
 
@@ -25,9 +25,21 @@ early: $(NETLIST)
 signoff: $(NETLIST) layout
 	signoff run $(SIGNOFF_CONFIG)
 
+# MODEL
+model-check:
+	python3 model/sicmodel.py --selftest
+	python3 model/gen_cases.py --check
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+
 # CI
 ci:
+	$(MAKE) model-check
 	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) fourstate
+	$(MAKE) lanes
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -35,4 +47,4 @@ ci:
 	$(MAKE) eqcheck
 
 clean::
-	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff
+	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff

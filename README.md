@@ -1,0 +1,70 @@
+# Driftwood-SIC
+
+Driftwood-SIC is the subband self-interference canceller of one receive path
+of a subband-full-duplex 5G radio unit, built as a flat ASAP7 hard macro
+(`driftwood_sic`) at 1,474.56 MHz. The transmit reference and the receive
+stream pass through 16-band polyphase DFT analysis filterbanks. Each lane
+cancels the leakage into one uplink subband with a 24-coefficient cross-band
+kernel (the subband, its two neighbours and three third-order products, four
+taps each), adapted by order-2 decorrelated affine projection through a
+shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
+122.88 Msps stream. The block has three lanes and 12 SRAM macros.
+
+![Placed layout](doc/placed.png)
+
+The design is **not signed off**. It is placed at full size with scan chains
+and copies of its broadcast registers; the clock tree, routing, GDS and the
+whole sign-off run are the next work (see Status).
+
+## Targets
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, signoff bench check |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload` |
+| Adaptation step | at most 192 cycles | 141 | bench `workload` (STEP_CYCLES) |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs | signoff bench check |
+| Setup at SS, `clk` 678 ps | WNS >= 0 | +17.0 ps placed, ideal clocks | `runs/place-02.rst` |
+| Hold at SS and FF | >= 0 | not yet measured (no clock tree) | |
+| SLVT share | at most 25% of cells | 0% placed | `runs/place-02.rst` |
+| Utilization | 63% | 61.1% placed, about 63.5% projected after the tree | `runs/place-02.rst` |
+| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 | `runs/place-02.rst` |
+| Static IR drop | at most 3% per rail | not yet measured | |
+| Stage balance | within 50 ps | not yet measured | |
+| Placed cells | about 88,000 | 94,046 | `runs/place-02.rst` |
+
+The figures come from the commit that added this table, with the runs named
+beside them.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
+| `rtl/` | synthesizable SystemVerilog, one module per file; `rtl/macro/` holds the simulation models of the SRAM macros |
+| `model/` | bit-exact reference model and the test-case generator |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | generated cases (`tests/cases/`), the four-state reset bench and the lane-count sweep |
+| `constraints/` | SDC for the functional and scan-shift modes |
+| `flow/` | floorplan, power grid, scan, placement and cloning scripts |
+| `scripts/` | the layout check against the floorplan and scan targets |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
+| `runs/` | table and records of the runs |
+
+## Building and testing
+
+The project needs the installed synthesis, place-and-route, simulation and
+equivalence tools listed in `tools/README.rst`, Verilator, OpenROAD, Python 3
+with numpy, and the machine's `signoff` command, which is the project's
+sign-off. Only a `SIGNOFF PASS` from it is signed off.
+
+The test command, which CI runs from a clean checkout, is
+
+    make ci
+
+It runs the model's self-test and case check, `signoff run --only
+lock,design,bench` and the mutants, the four-state reset simulation, the
+lane-count sweep, synthesis, the layout through placement, the layout check,
+`signoff run --early` on the placed layout, and the equivalence proof of the
+last netlist against the RTL. `make signoff` runs the whole sign-off.
