@@ -68,3 +68,32 @@ lock,design,bench` and the mutants, the four-state reset simulation, the
 lane-count sweep, synthesis, the layout through placement, the layout check,
 `signoff run --early` on the placed layout, and the equivalence proof of the
 last netlist against the RTL. `make signoff` runs the whole sign-off.
+
+## Status
+
+Done and checked by the runs above:
+
+* The specification, interface and design-review table in `doc/`, the
+  bit-exact model with its six cases, the RTL of every unit, and the
+  testbench. The sign-off command's `lock`, `design` and `bench` checks pass
+  (11 of 11 bench items, seven runs), and `mutants` passes with 28 of 30
+  mutants caught and 18 of 20 in control logic.
+* Synthesis, floorplan, power grid, scan swap and stitch, cloning of the
+  broadcast registers and placement at full size, with `signoff run --early`
+  passing on the placed layout and the equivalence proof of the synthesized
+  netlist against the RTL.
+
+Open:
+
+* Clock tree, routing, GDS, the hand-off views and the whole sign-off run.
+  Hold, skew, IR drop, stage balance, DRC and LVS are not yet measured.
+* Four surviving mutants want better tests: `rtl/sfb.sv` line 310 (a
+  constant bit of the output beat phase), `rtl/lane.sv` lines 317 and 919
+  (the adapt latch of a step, and the coefficient request address held while
+  pending), and `rtl/clock_gate.sv` line 9 (a clock gate held open, which no
+  port shows).
+* 426 copies of broadcast registers shift outside the scan chains.
+* The locked planned size disagrees with the specification (see
+  `signoff/pending`).
+* The scan shift simulation through every chain and the equivalence proof of
+  the placed netlist are not written yet.
