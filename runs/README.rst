@@ -29,6 +29,16 @@ synthesis's estimate of the layout, or placed timing with ideal clocks.
      -
      -
      -
+   * - `synth-02 <synth-02.rst>`_
+     - synthesis
+     - 3
+     - 89,718
+     - 14,491
+     - -16 (estimate)
+     -
+     -
+     -
+     -
    * - `place-01 <place-01.rst>`_
      - placement
      - 4
