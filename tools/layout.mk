@@ -80,3 +80,50 @@ layout-check: $(PLACED_DEF)
 
 clean::
 	rm -rf $(LAYOUT_DIR)
+
+# CLOCK TREE AND ROUTING
+# These stages load the FF corner beside SS, and record peak memory with the run time.
+CTS_ODB = $(LAYOUT_DIR)/3_cts.odb
+GRT_ODB = $(LAYOUT_DIR)/4_grt.odb
+ROUTED_ODB = $(LAYOUT_DIR)/5_route.odb
+ROUTED_DEF = $(LAYOUT_DIR)/routed.def
+ROUTE_COMMON = $(LAYOUT_SDC) $(FLOW_COMMON) flow/corners.tcl flow/stage_report.tcl flow/clock_report.tcl \
+	flow/repair.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/2_place.sha256 $(ROUTE_COMMON) flow/cts.tcl
+GRT_INPUTS = $(LAYOUT_DIR)/3_cts.sha256 $(ROUTE_COMMON) flow/grt.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_grt.sha256 $(ROUTE_COMMON) flow/route.tcl
+
+.PHONY: cts grt route
+
+cts: $(CTS_ODB)
+
+grt: $(GRT_ODB)
+
+route: $(ROUTED_ODB)
+
+define measured_stage_run
+	@rm -f $@
+	@$(LAYOUT_ENV) FROM_DB=$(2) /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LAYOUT_DIR)/logs/$(1).time \
+		$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+	@cat $(LAYOUT_DIR)/logs/$(1).time
+endef
+
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.sha256 FORCE
+	$(call stage_stamp,$(CTS_INPUTS))
+
+$(CTS_ODB): $(LAYOUT_DIR)/3_cts.sha256 | $(PLACED_ODB)
+	$(call measured_stage_run,cts,2_place.odb)
+
+$(LAYOUT_DIR)/4_grt.sha256: $(LAYOUT_DIR)/3_cts.sha256 FORCE
+	$(call stage_stamp,$(GRT_INPUTS))
+
+$(GRT_ODB): $(LAYOUT_DIR)/4_grt.sha256 | $(CTS_ODB)
+	$(call measured_stage_run,grt,3_cts.odb)
+
+$(LAYOUT_DIR)/5_route.sha256: $(LAYOUT_DIR)/4_grt.sha256 FORCE
+	$(call stage_stamp,$(ROUTE_INPUTS))
+
+$(ROUTED_ODB) $(ROUTED_DEF) &: $(LAYOUT_DIR)/5_route.sha256 | $(GRT_ODB)
+	@rm -f $(ROUTED_ODB) $(ROUTED_DEF)
+	$(call measured_stage_run,route,4_grt.odb)
