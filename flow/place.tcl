@@ -106,5 +106,10 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 }
 close $map
 
+# SUPPLY PINS
+# Scan twins, copies and repair buffers came after the grid, so their supply
+# pins are joined here by the rules that the grid stored.
+global_connect
+
 write_db $layout_dir/2_place.odb
 write_def $layout_dir/placed.def
