@@ -73,8 +73,9 @@ The first synthesis of the whole block, at the planned four lanes, gave
 trial placement 105,676 placed cells. A lane is about 13,800 placed cells, so
 three lanes come to about 92,000 placed cells and two to about 78,000. Three
 is nearest the planned 88,000, and ``LANES`` defaults to 3, with 12 macros.
-At three lanes synthesis gives 89,718 cells and placement 94,046 (see
-``runs/``). The outline is derived from that placement (Floorplan).
+At three lanes synthesis gives 89,718 cells and placement 94,046, and a
+trial at two lanes gave 75,660 and 78,625, which confirms the choice (see
+``runs/place-02.rst``). The outline is derived from that placement (Floorplan).
 
 Data flow
 ---------

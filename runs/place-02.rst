@@ -40,6 +40,15 @@ The worst paths are now spread over the lane's filter multiplier
 reciprocal, all at +17 to +19 ps, 16 to 23 cells deep. The layout check
 passed every item.
 
+Two lanes
+---------
+
+To check the lane count, the same flow ran once at two lanes (``LANES=2``,
+with the outline settings for two lanes, in a scratch build of commit
+2e02696): 75,660 synthesized cells, 78,625 placed, 284 rows by 305.96 um,
+setup WNS -29.8 ps and TNS -760 ps at SS. Three lanes (94,046) lie 6,000
+cells from the planned 88,000 and two lanes 9,400, so three stays.
+
 Cloning
 -------
 
