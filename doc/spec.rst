@@ -663,9 +663,12 @@ because the filterbanks came out larger than estimated.
 * Macro pins are all on M4 at one edge, so macros are R0 or MY, with the pin
   edges of each unit's two macros facing its logic. A 1 um keep-out surrounds
   every macro.
-* Pins: clocks, resets, the register port and scan on the west edge on M4
-  and M6; ``txref_*`` on the north edge over ``u_afb_tx``; ``rxin_*`` and
-  ``rxout_*`` on the south edge over ``u_afb_rx`` and ``u_sfb``, on M5 and M7.
+* Pins: clocks, resets, the register port and scan on the west edge on M4;
+  ``txref_*`` on the north edge over ``u_afb_tx``; ``rxin_*`` and
+  ``rxout_*`` on the south edge over ``u_afb_rx`` and ``u_sfb``, on M7. The
+  M5 and M6 straps reach the die edge, and pins on those layers shorted to
+  them (five west pins on M6 in one trial), so pins use the layers that carry
+  no supply.
 * Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, and an M8 and M9 mesh
   of 1.6 um straps (19.2 and 20 um pitch) that carries VDD and VSS and forms
   the block pins. Signals use M1 to M7.

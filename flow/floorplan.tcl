@@ -211,7 +211,7 @@ proc port_names {patterns} {
   return $names
 }
 set ring_end [expr {$band_x0 + $ring_width + 2 * $macro_halo}]
-place_pin -pin_name clk -layer M6 -location [list 0 [expr {$core_height / 2}]] -force_to_die_boundary
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$core_height / 2}]] -force_to_die_boundary
 set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $west_pins] clk] -region left:*
 set_io_pin_constraint -pin_names [port_names $north_pins] -region [format "top:%.2f-%.2f" $ring_end [expr {$band_x1 - 8.0}]]
 set_io_pin_constraint -pin_names [port_names $south_rx_pins] -region [format "bottom:%.2f-%.2f" [expr {$ring_end + $ring_width}] [expr {$band_mid - 6.0}]]

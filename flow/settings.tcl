@@ -32,9 +32,9 @@ set west_pins {clk clk_reg rst_n rst_reg_n reg_* scan_*}
 set north_pins {txref_*}
 set south_rx_pins {rxin_*}
 set south_tx_pins {rxout_*}
-set west_pin_layers {M4 M6}
-set edge_pin_layers {M5 M7}
-set pin_spacing 0.8
+set west_pin_layers {M4}
+set edge_pin_layers {M7}
+set pin_spacing 0.5
 
 set rail_width 0.018
 set m5_width 0.12
