@@ -248,9 +248,28 @@ module basis #(
     for (int lane = 0; lane < LANES; lane++)
       if (count_lane == 3'(lane)) begin
         k = lane_map[lane][3:0];
-        first = lane_map[lane][4 + 8 * count_term +: 4];
-        second = lane_map[lane][8 + 8 * count_term +: 4];
-        shift = lane_shift[lane][6 * count_term +: 6];
+        case (count_term)
+          2'd0: begin
+            first = lane_map[lane][7:4];
+            second = lane_map[lane][11:8];
+            shift = lane_shift[lane][5:0];
+          end
+          2'd1: begin
+            first = lane_map[lane][15:12];
+            second = lane_map[lane][19:16];
+            shift = lane_shift[lane][11:6];
+          end
+          2'd2: begin
+            first = lane_map[lane][23:20];
+            second = lane_map[lane][27:24];
+            shift = lane_shift[lane][17:12];
+          end
+          default: begin
+            first = '0;
+            second = '0;
+            shift = '0;
+          end
+        endcase
       end
   end
 
