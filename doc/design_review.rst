@@ -55,7 +55,7 @@ runs are in ``runs/``.
      - The lane's gate also opens during compute reset, the clear sweep and
        any access to the lane. The sweep clears every lane.
      - ``registers`` (disabled lane's window reads 0); four-state reset
-       simulation with lanes disabled
+       simulation with every lane disabled (``make fourstate``)
    * - DR-06
      - With no frame marker, the first accepted TX beat depended on the cycle
        the clear ended, pairing TX m-2 with RX m on one start and RX m+1 on
@@ -113,8 +113,8 @@ runs are in ``runs/``.
      - latent
      - E requests on fc 0 mod 8, R requests on fc 4 mod 8, each held until its
        slot.
-     - assertion of one request a cycle, and a short simulation at each
-       LANES from 2 to 6
+     - assertion of one request a cycle on its slot, in a short simulation at
+       each LANES from 2 to 6 (``make lanes``)
    * - R2-1
      - A coefficient read in Z or U can meet the lane's write of the same bank
        word, and the 1R1W macro's read data is then undefined.
