@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second review of the plan added
 three cases (R2-1 to R2-3). Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Test
-names are the testbench runs (``+test=NAME``) and the model's self-test;
-runs are in ``runs/``.
+names are the testbench runs (``+test=NAME``; ``low_level`` also runs the
+passthrough and shared-subband cases), the model's self-test and the make
+targets named; runs are in ``runs/``. Rows that name a placed or routed
+figure are covered as far as ``runs/place-02.rst`` goes: hold and the macro
+pins at FF wait for the clock tree.
 
 .. list-table::
    :header-rows: 1
