@@ -59,3 +59,13 @@ synthesis's estimate of the layout, or placed timing with ideal clocks.
      - not measured
      -
      -
+   * - `place-03 <place-03.rst>`_
+     - placement (CI)
+     - 3
+     - 91,435
+     - 13,848
+     - -20.2
+     - -769.5
+     - not measured
+     -
+     -

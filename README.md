@@ -23,18 +23,19 @@ whole sign-off run are the next work (see Status).
 | Output interval | 12 cycles on all streams | 12 | bench `workload`, signoff bench check |
 | Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload` |
 | Adaptation step | at most 192 cycles | 141 | bench `workload` (STEP_CYCLES) |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs | signoff bench check |
-| Setup at SS, `clk` 678 ps | WNS >= 0 | +17.0 ps placed, ideal clocks | `runs/place-02.rst` |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs | `runs/bench-01.rst` |
+| Setup at SS, `clk` 678 ps | WNS >= 0 (placement goal -34 ps) | -20.2 ps placed, ideal clocks | `runs/place-03.rst` |
 | Hold at SS and FF | >= 0 | not yet measured (no clock tree) | |
-| SLVT share | at most 25% of cells | 0% placed | `runs/place-02.rst` |
-| Utilization | 63% | 61.1% placed, about 63.5% projected after the tree | `runs/place-02.rst` |
-| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 | `runs/place-02.rst` |
+| SLVT share | at most 25% of cells | 20.0% placed | `runs/place-03.rst` |
+| Utilization | 63% | 60.0% placed, about 63% projected after the tree | `runs/place-03.rst` |
+| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 | `runs/place-03.rst` |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Stage balance | within 50 ps | not yet measured | |
-| Placed cells | about 88,000 | 94,046 | `runs/place-02.rst` |
+| Placed cells | about 88,000 | 91,435 | `runs/place-03.rst` |
 
-The figures come from the commit that added this table, with the runs named
-beside them.
+The bench figures come from commit 9f2de61 (`runs/bench-01.rst`) and the
+layout figures from `make ci` on a clean clone of the same commit
+(`runs/place-03.rst`).
 
 ## Layout of the repository
 
@@ -87,11 +88,12 @@ Open:
 
 * Clock tree, routing, GDS, the hand-off views and the whole sign-off run.
   Hold, skew, IR drop, stage balance, DRC and LVS are not yet measured.
-* Four surviving mutants want better tests: `rtl/sfb.sv` line 310 (a
-  constant bit of the output beat phase), `rtl/lane.sv` lines 317 and 919
-  (the adapt latch of a step, and the coefficient request address held while
-  pending), and `rtl/clock_gate.sv` line 9 (a clock gate held open, which no
-  port shows).
+* Four mutants survive; `runs/bench-01.rst` reads each, and none can be
+  seen at the ports, so no better test has been found for them.
+* Placement reaches the -34 ps goal only with SLVT (20% of cells, against
+  -84.9 ps with LVT and RVT alone). The worst paths lie inside the basis
+  generator's product trees and the lanes' filter multiplier, and want one
+  more register stage in the RTL.
 * 426 copies of broadcast registers shift outside the scan chains.
 * The locked planned size disagrees with the specification (see
   `signoff/pending`).
