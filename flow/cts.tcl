@@ -97,6 +97,7 @@ repair_setup_and_hold $hold_margin
 estimate_parasitics -placement
 check_placement
 stage_report repaired
+
 source $flow_dir/clock_report.tcl
 
 write_db $layout_dir/3_cts.odb
