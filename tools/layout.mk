@@ -82,7 +82,8 @@ clean::
 	rm -rf $(LAYOUT_DIR)
 
 # CLOCK TREE AND ROUTING
-# These stages load the FF corner beside SS, and record peak memory with the run time.
+# These stages load the FF corner beside SS, and record peak memory with the run time. The route
+# stage writes its database before the extracted timing, so a failure removes the output again.
 CTS_ODB = $(LAYOUT_DIR)/3_cts.odb
 GRT_ODB = $(LAYOUT_DIR)/4_grt.odb
 ROUTED_ODB = $(LAYOUT_DIR)/5_route.odb
@@ -105,7 +106,7 @@ define measured_stage_run
 	@rm -f $@
 	@$(LAYOUT_ENV) FROM_DB=$(2) /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LAYOUT_DIR)/logs/$(1).time \
 		$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
-		|| { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+		|| { rm -f $@; tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 	@cat $(LAYOUT_DIR)/logs/$(1).time
 endef
 
