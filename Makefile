@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/driftwood_sic.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all ci bench early signoff clean model-check mutants
+.PHONY: all ci bench early signoff clean model-check mutants route-check
 
 all: synth layout eqcheck signoff
 
@@ -33,6 +33,10 @@ model-check:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
+# ROUTED LAYOUT
+route-check: route
+	python3 scripts/check_route.py $(LAYOUT_DIR) signoff/pending
+
 # CI
 ci:
 	$(MAKE) model-check
@@ -42,6 +46,9 @@ ci:
 	$(MAKE) lanes
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) scan-shift
+	$(MAKE) route
+	$(MAKE) route-check
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) eqcheck

@@ -125,7 +125,10 @@ proc place_flush {inst x top_or_bottom orientation} {
   global core_height dbu
   set master [$inst getMaster]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set y [expr {$top_or_bottom eq "north" ? $core_height - $height : 0.0}]
+  # A macro flush north sits on a multiple of the M4 pitch, less than one pitch below the edge, so
+  # that its M4 pins lie on the router's tracks.
+  global m4_pitch
+  set y [expr {$top_or_bottom eq "north" ? floor(($core_height - $height) / $m4_pitch + 1e-6) * $m4_pitch : 0.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -26,6 +26,7 @@ set placed_utilization [expr {($placed_cell_area + $macro_area) / ($core_width *
 set band_units {u_afb_tx u_afb_rx u_sfb u_basis u_recip u_seq}
 set west_units {u_regport u_regs}
 set macro_halo 1.0
+set m4_pitch 0.048
 set tap_distance 25
 
 set west_pins {clk clk_reg rst_n rst_reg_n reg_* scan_*}
@@ -41,6 +42,7 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
+set m6_offset 2.689
 set mesh_width 1.6
 set mesh_spacing 2.0
 set m8_pitch 19.2

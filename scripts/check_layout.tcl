@@ -80,7 +80,7 @@ foreach macro $macros {
     fail "$name is turned $orient; its pins face the logic only in R0 or MY"
     incr placement_misses
   }
-  set north [expr {[$box yMax] == $die_y1}]
+  set north [expr {$die_y1 - [$box yMax] >= 0 && $die_y1 - [$box yMax] < round($m4_pitch * $dbu)}]
   set south [expr {[$box yMin] == 0}]
   set unit [unit_of_name [$macro getName]]
   if {$unit eq "u_afb_rx" || $unit eq "u_sfb"} {
