@@ -69,3 +69,13 @@ synthesis's estimate of the layout, or placed timing with ideal clocks.
      - not measured
      -
      -
+   * - `route-01 <route-01.rst>`_
+     - detailed route
+     - 3
+     - 94,994
+     - 
+     - -6.7 (extracted)
+     - -7.2
+     - +22.4 SS, +5.9 FF
+     - 0
+     - 0
