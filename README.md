@@ -12,9 +12,10 @@ shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
 
 ![Placed layout](doc/placed.png)
 
-The design is **not signed off**. It is placed at full size with scan chains
-and copies of its broadcast registers; the clock tree, routing, GDS and the
-whole sign-off run are the next work (see Status).
+The design is **not signed off**. It is routed at full size with scan chains,
+copies of its broadcast registers and a clock tree, and misses setup by
+6.7 ps after extraction; the ECO stage, GDS and the whole sign-off run are the
+next work (see Status).
 
 ## Targets
 
@@ -24,18 +25,19 @@ whole sign-off run are the next work (see Status).
 | Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload` |
 | Adaptation step | at most 192 cycles | 141 | bench `workload` (STEP_CYCLES) |
 | Output against the model | bit-exact | bit-exact, 7 of 7 runs | `runs/bench-01.rst` |
-| Setup at SS, `clk` 678 ps | WNS >= 0 (placement goal -34 ps) | -20.2 ps placed, ideal clocks | `runs/place-03.rst` |
-| Hold at SS and FF | >= 0 | not yet measured (no clock tree) | |
-| SLVT share | at most 25% of cells | 20.0% placed | `runs/place-03.rst` |
-| Utilization | 63% | 60.0% placed, about 63% projected after the tree | `runs/place-03.rst` |
-| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 | `runs/place-03.rst` |
+| Setup at SS, `clk` 678 ps | WNS >= 0 | -6.7 ps routed and extracted (TNS -7.2 ps) | `runs/route-01.rst` |
+| Hold at SS and FF | >= 0 | +22.4 ps SS, +5.9 ps FF, routed and extracted | `runs/route-01.rst` |
+| Clock skew, `clk` | 30 ps aimed | 47.4 ps SS, 24.1 ps FF | `runs/route-01.rst` |
+| Router violations | 0 | 0, no overflow | `runs/route-01.rst` |
+| SLVT share | at most 25% of cells | 2.3% routed | `runs/route-01.rst` |
+| Utilization | 63% | 59.9% placed; routed figure not yet measured | `runs/route-01.rst` |
+| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 flops, each shifts its pattern | `make scan-shift` in CI |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Stage balance | within 50 ps | not yet measured | |
-| Placed cells | about 88,000 | 91,435 | `runs/place-03.rst` |
+| Placed cells | about 88,000 | 91,768 placed, 94,994 routed | `runs/route-01.rst` |
 
 The bench figures come from commit 9f2de61 (`runs/bench-01.rst`) and the
-layout figures from `make ci` on a clean clone of the same commit
-(`runs/place-03.rst`).
+layout figures from `make route` at commit ac29c82 (`runs/route-01.rst`).
 
 ## Layout of the repository
 
@@ -66,9 +68,10 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's self-test and case check, `signoff run --only
 lock,design,bench` and the mutants, the four-state reset simulation, the
-lane-count sweep, synthesis, the layout through placement, the layout check,
-`signoff run --early` on the placed layout, and the equivalence proof of the
-last netlist against the RTL. `make signoff` runs the whole sign-off.
+lane-count sweep, synthesis, the layout through detailed routing with the
+scan shift simulation and the route check, the layout check, `signoff run
+--early` on the placed layout, and the equivalence proof of the synthesized
+netlist against the RTL. `make signoff` runs the whole sign-off.
 
 ## Status
 
@@ -80,14 +83,17 @@ Done and checked by the runs above:
   (11 of 11 bench items, seven runs), and `mutants` passes with 28 of 30
   mutants caught and 18 of 20 in control logic.
 * Synthesis, floorplan, power grid, scan swap and stitch, cloning of the
-  broadcast registers and placement at full size, with `signoff run --early`
-  passing on the placed layout and the equivalence proof of the synthesized
-  netlist against the RTL.
+  broadcast registers, placement, clock tree and routing at full size, with
+  `signoff run --early` passing on the placed layout, a shift simulation
+  through all eight chains of the placed netlist, and the equivalence proof
+  of the synthesized netlist against the RTL.
 
 Open:
 
-* Clock tree, routing, GDS, the hand-off views and the whole sign-off run.
-  Hold, skew, IR drop, stage balance, DRC and LVS are not yet measured.
+* Setup misses by 6.7 ps after routing (listed in `signoff/pending`); the
+  ECO stage on the routed database is not written.
+* GDS, the hand-off views and the whole sign-off run. IR drop, stage balance,
+  DRC and LVS are not yet measured.
 * Four mutants survive; `runs/bench-01.rst` reads each, and none can be
   seen at the ports, so no better test has been found for them.
 * Placement reaches the -34 ps goal only with SLVT (20% of cells, against
@@ -97,5 +103,5 @@ Open:
 * 426 copies of broadcast registers shift outside the scan chains.
 * The locked planned size disagrees with the specification (see
   `signoff/pending`).
-* The scan shift simulation through every chain and the equivalence proof of
-  the placed netlist are not written yet.
+* The equivalence proof covers the synthesized netlist, not yet the routed
+  one.
