@@ -128,3 +128,20 @@ $(LAYOUT_DIR)/5_route.sha256: $(LAYOUT_DIR)/4_grt.sha256 FORCE
 $(ROUTED_ODB) $(ROUTED_DEF) &: $(LAYOUT_DIR)/5_route.sha256 | $(GRT_ODB)
 	@rm -f $(ROUTED_ODB) $(ROUTED_DEF)
 	$(call measured_stage_run,route,4_grt.odb)
+
+# ECO
+# Setup repair on the routed database, with the extracted wires of the route stage.
+ECO_ODB = $(LAYOUT_DIR)/6_eco.odb
+ECO_DEF = $(LAYOUT_DIR)/eco.def
+ECO_INPUTS = $(LAYOUT_DIR)/5_route.sha256 $(ROUTE_COMMON) flow/eco.tcl
+
+.PHONY: eco
+
+eco: $(ECO_ODB)
+
+$(LAYOUT_DIR)/6_eco.sha256: $(LAYOUT_DIR)/5_route.sha256 FORCE
+	$(call stage_stamp,$(ECO_INPUTS))
+
+$(ECO_ODB) $(ECO_DEF) &: $(LAYOUT_DIR)/6_eco.sha256 | $(ROUTED_ODB)
+	@rm -f $(ECO_ODB) $(ECO_DEF)
+	$(call measured_stage_run,eco,5_route.odb)
