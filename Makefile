@@ -34,8 +34,9 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
 # ROUTED LAYOUT
-route-check: route
-	python3 scripts/check_route.py $(LAYOUT_DIR) signoff/pending
+# The check reads the last stage, the ECO on the routed layout.
+route-check: eco
+	python3 scripts/check_route.py $(LAYOUT_DIR) signoff/pending eco
 
 # CI
 ci:
@@ -48,6 +49,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) scan-shift
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) route-check
 	$(MAKE) early
 	$(MAKE) layout-check

@@ -3,6 +3,7 @@ import sys
 
 layout_dir = sys.argv[1]
 pending_file = sys.argv[2]
+stage = sys.argv[3]
 failures = []
 
 
@@ -16,18 +17,18 @@ def read(path):
 
 
 # ROUTER
-log = read(f"{layout_dir}/logs/route.log")
+log = read(f"{layout_dir}/logs/{stage}.log")
 for label in ("router DRC violations", "wiring faults"):
     found = re.findall(rf"^{label}: (\d+)$", log, re.MULTILINE)
     if len(found) != 1:
-        failures.append((None, f"{label}: not found once in the route log"))
+        failures.append((None, f"{label}: not found once in the {stage} log"))
     elif int(found[0]) != 0:
         failures.append(("route_drc", f"{label}: {found[0]}"))
     else:
         print(f"ok:   {label}: 0")
 
 # EXTRACTED TIMING
-summary = read(f"{layout_dir}/reports/timing_route.txt")
+summary = read(f"{layout_dir}/reports/timing_{stage}.txt")
 line = [row for row in summary.splitlines() if " extracted " in row]
 pattern = (r"setup WNS SS\s+(-?[\d.]+) \(clk\s+(-?[\d.]+)\)\s+TNS SS\s+(-?[\d.]+)\s+"
            r"hold WNS SS\s+(-?[\d.]+)\s+FF\s+(-?[\d.]+)")
