@@ -79,3 +79,13 @@ synthesis's estimate of the layout, or placed timing with ideal clocks.
      - +22.4 SS, +5.9 FF
      - 0
      - 0
+   * - `eco-01 <eco-01.rst>`_
+     - ECO on the routed layout
+     - 3
+     - 94,994
+     - 
+     - +0.7 (extracted)
+     - 0
+     - +22.4 SS, +5.9 FF
+     - 0
+     - 0

@@ -13,9 +13,9 @@ shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
 ![Placed layout](doc/placed.png)
 
 The design is **not signed off**. It is routed at full size with scan chains,
-copies of its broadcast registers and a clock tree, and misses setup by
-6.7 ps after extraction; the ECO stage, GDS and the whole sign-off run are the
-next work (see Status).
+copies of its broadcast registers and a clock tree, and meets setup and hold
+at SS and FF by the flow's own extraction after an ECO stage. GDS, the
+hand-off views and the whole sign-off run are the next work (see Status).
 
 ## Targets
 
@@ -25,7 +25,7 @@ next work (see Status).
 | Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload` |
 | Adaptation step | at most 192 cycles | 141 | bench `workload` (STEP_CYCLES) |
 | Output against the model | bit-exact | bit-exact, 7 of 7 runs | `runs/bench-01.rst` |
-| Setup at SS, `clk` 678 ps | WNS >= 0 | -6.7 ps routed and extracted (TNS -7.2 ps) | `runs/route-01.rst` |
+| Setup at SS, `clk` 678 ps | WNS >= 0 | +0.7 ps routed, after the ECO, extracted by the flow (-6.7 ps before it) | `runs/eco-01.rst` |
 | Hold at SS and FF | >= 0 | +22.4 ps SS, +5.9 ps FF, routed and extracted | `runs/route-01.rst` |
 | Clock skew, `clk` | 30 ps aimed | 47.4 ps SS, 24.1 ps FF | `runs/route-01.rst` |
 | Router violations | 0 | 0, no overflow | `runs/route-01.rst` |
@@ -37,7 +37,8 @@ next work (see Status).
 | Placed cells | about 88,000 | 91,768 placed, 94,994 routed | `runs/route-01.rst` |
 
 The bench figures come from commit 9f2de61 (`runs/bench-01.rst`) and the
-layout figures from `make route` at commit ac29c82 (`runs/route-01.rst`).
+layout figures from `make route` at commit ac29c82 (`runs/route-01.rst`) and
+`make eco` on that layout (`runs/eco-01.rst`).
 
 ## Layout of the repository
 
@@ -68,8 +69,8 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's self-test and case check, `signoff run --only
 lock,design,bench` and the mutants, the four-state reset simulation, the
-lane-count sweep, synthesis, the layout through detailed routing with the
-scan shift simulation and the route check, the layout check, `signoff run
+lane-count sweep, synthesis, the layout through detailed routing and the
+ECO stage with the scan shift simulation and the route check, the layout check, `signoff run
 --early` on the placed layout, and the equivalence proof of the synthesized
 netlist against the RTL. `make signoff` runs the whole sign-off.
 
@@ -90,8 +91,8 @@ Done and checked by the runs above:
 
 Open:
 
-* Setup misses by 6.7 ps after routing (listed in `signoff/pending`); the
-  ECO stage on the routed database is not written.
+* Setup is met by only 0.7 ps, and by the flow's extraction, not yet by the
+  sign-off command's.
 * GDS, the hand-off views and the whole sign-off run. IR drop, stage balance,
   DRC and LVS are not yet measured.
 * Four mutants survive; `runs/bench-01.rst` reads each, and none can be
