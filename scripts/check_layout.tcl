@@ -15,6 +15,45 @@ set def_file $::env(DEF)
 if {![file readable $def_file]} {
   error "cannot read $def_file"
 }
+
+# SECTIONS
+# A routed DEF is held to the routed size and its supply layers as well.
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) == 1}]
+set sections {utilization macros pins layers scan slvt}
+if {[info exists ::env(CHECKS)]} {
+  foreach section $::env(CHECKS) {
+    if {$section ni $sections} {
+      error "no check named $section"
+    }
+  }
+  set sections $::env(CHECKS)
+}
+proc section {name} {
+  global sections
+  return [expr {$name in $sections}]
+}
+
+# PENDING
+# A miss with a key passes only where the pending list names that key.
+set pending_path [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$flow_dir/../signoff/pending"}]
+set pending_file [open $pending_path]
+set listed {}
+foreach line [split [read $pending_file] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend listed [lindex [split [string trim $line]] 0]
+  }
+}
+close $pending_file
+proc miss {key message} {
+  global listed
+  if {$key in $listed} {
+    puts "open: $message (listed as $key)"
+  } else {
+    fail "$message (key $key)"
+  }
+}
+
+# LAYOUT
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -37,97 +76,120 @@ set die [$block getDieArea]
 set die_x1 [$die xMax]
 set die_y1 [$die yMax]
 
-# UTILIZATION
+# CELLS
+# Fillers and decaps (class CORE SPACER) count neither as area nor as cells.
 set cell_area 0.0
 set macro_total 0.0
 set macros {}
+set unplaced {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
-    fail "[$inst getName] is not placed"
+    lappend unplaced $inst
   }
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     set macro_total [expr {$macro_total + [inst_area $inst]}]
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [inst_area $inst]}]
   }
 }
-set core_total [expr {[um [$die dx]] * [um [$die dy]]}]
-set utilization [expr {($cell_area + $macro_total) / $core_total}]
-set routed [expr {$utilization + ($routed_cell_area - $placed_cell_area) / $core_total}]
-set message [format "placed utilization %.1f%% (planned %.1f%%), about %.1f%% once the tree and hold buffers are in (target %.0f%%)" \
-  [expr {100 * $utilization}] [expr {100 * $placed_utilization}] [expr {100 * $routed}] [expr {100 * $target_utilization}]]
-if {abs($utilization - $placed_utilization) > 0.03} {
-  fail $message
-} else {
-  pass $message
+array unset unit_macros
+foreach macro $macros {
+  lappend unit_macros([unit_of_name [$macro getName]]) $macro
+}
+
+# UTILIZATION
+# A placed layout is held to the planned placement, and a routed one to the planned routed size,
+# which adds the tree and the hold buffers.
+if {[section utilization]} {
+  foreach inst $unplaced {
+    fail "[$inst getName] is not placed"
+  }
+  set core_total [expr {[um [$die dx]] * [um [$die dy]]}]
+  set utilization [expr {($cell_area + $macro_total) / $core_total}]
+  if {$routed} {
+    set planned [expr {($routed_cell_area + $macro_area) / $core_total}]
+    set message [format "routed utilization %.1f%% (planned %.1f%%, target %.0f%%)" \
+      [expr {100 * $utilization}] [expr {100 * $planned}] [expr {100 * $target_utilization}]]
+  } else {
+    set planned $placed_utilization
+    set estimate [expr {$utilization + ($routed_cell_area - $placed_cell_area) / $core_total}]
+    set message [format "placed utilization %.1f%% (planned %.1f%%), about %.1f%% once the tree and hold buffers are in (target %.0f%%)" \
+      [expr {100 * $utilization}] [expr {100 * $planned}] [expr {100 * $estimate}] [expr {100 * $target_utilization}]]
+  }
+  if {abs($utilization - $planned) > 0.03} {
+    fail $message
+  } else {
+    pass $message
+  }
 }
 
 # MACROS
-if {[llength $macros] != 2 * $lanes + 6} {
-  fail "[llength $macros] macros, expected [expr {2 * $lanes + 6}]"
-}
-set halo [expr {round($macro_halo * $dbu) - 1}]
-set keepout_hits 0
-set placement_misses 0
-array unset unit_macros
-foreach macro $macros {
-  set name [string map {\\ {}} [$macro getName]]
-  set orient [$macro getOrient]
-  set box [$macro getBBox]
-  lappend unit_macros([unit_of_name [$macro getName]]) $macro
-  if {$orient ne "R0" && $orient ne "MY"} {
-    fail "$name is turned $orient; its pins face the logic only in R0 or MY"
-    incr placement_misses
+if {[section macros]} {
+  if {[llength $macros] != 2 * $lanes + 6} {
+    fail "[llength $macros] macros, expected [expr {2 * $lanes + 6}]"
   }
-  set north [expr {$die_y1 - [$box yMax] >= 0 && $die_y1 - [$box yMax] < round($m4_pitch * $dbu)}]
-  set south [expr {[$box yMin] == 0}]
-  set unit [unit_of_name [$macro getName]]
-  if {$unit eq "u_afb_rx" || $unit eq "u_sfb"} {
-    if {!$south} {
-      fail "$name is not flush with the south edge"
+  set halo [expr {round($macro_halo * $dbu) - 1}]
+  set keepout_hits 0
+  set placement_misses 0
+  foreach macro $macros {
+    set name [string map {\\ {}} [$macro getName]]
+    set orient [$macro getOrient]
+    set box [$macro getBBox]
+    if {$orient ne "R0" && $orient ne "MY"} {
+      fail "$name is turned $orient; its pins face the logic only in R0 or MY"
       incr placement_misses
     }
-  } elseif {!$north} {
-    fail "$name is not flush with the north edge"
-    incr placement_misses
-  }
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
+    set north [expr {$die_y1 - [$box yMax] >= 0 && $die_y1 - [$box yMax] < round($m4_pitch * $dbu)}]
+    set south [expr {[$box yMin] == 0}]
+    set unit [unit_of_name [$macro getName]]
+    if {$unit eq "u_afb_rx" || $unit eq "u_sfb"} {
+      if {!$south} {
+        fail "$name is not flush with the south edge"
+        incr placement_misses
+      }
+    } elseif {!$north} {
+      fail "$name is not flush with the north edge"
+      incr placement_misses
     }
-    set cell [$inst getBBox]
-    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-      incr keepout_hits
-      if {$keepout_hits <= 5} {
-        fail "[$inst getName] lies within $macro_halo um of $name"
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+        incr keepout_hits
+        if {$keepout_hits <= 5} {
+          fail "[$inst getName] lies within $macro_halo um of $name"
+        }
       }
     }
   }
-}
-if {$keepout_hits == 0} {
-  pass "no cell within $macro_halo um of a macro"
-}
-if {$placement_misses == 0} {
-  pass "every macro R0 or MY and flush with its edge"
-}
-
-# Each unit holds two macros with their pin edges facing each other across its logic.
-foreach unit [array names unit_macros] {
-  set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $unit_macros($unit)]
-  if {[llength $pair] != 2} {
-    fail "$unit has [llength $pair] macros"
-    continue
+  if {$keepout_hits == 0} {
+    pass "no cell within $macro_halo um of a macro"
   }
-  lassign $pair west east
-  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-    fail "the macro pins of $unit face away from its logic"
-  } else {
-    pass "macro pins of $unit face its logic"
+  if {$placement_misses == 0} {
+    pass "every macro R0 or MY and flush with its edge"
+  }
+
+  # Each unit holds two macros with their pin edges facing each other across its logic.
+  foreach unit [array names unit_macros] {
+    set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $unit_macros($unit)]
+    if {[llength $pair] != 2} {
+      fail "$unit has [llength $pair] macros"
+      continue
+    }
+    lassign $pair west east
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+      fail "the macro pins of $unit face away from its logic"
+    } else {
+      pass "macro pins of $unit face its logic"
+    }
   }
 }
 
@@ -161,69 +223,131 @@ proc macro_span {unit} {
   }
   return [list $x0 $x1]
 }
-set groups [list \
-  west $west_pins $west_pin_layers {} \
-  north $north_pins $edge_pin_layers [macro_span u_afb_tx] \
-  south $south_rx_pins $edge_pin_layers [macro_span u_afb_rx] \
-  south $south_tx_pins $edge_pin_layers [macro_span u_sfb]]
-foreach {side patterns layers span} $groups {
-  set count 0
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {![string match $pattern [$bterm getName]]} {
-        continue
-      }
-      incr count
-      lassign [port_side $bterm] found layer offset
-      if {$found ne $side} {
-        fail "port [$bterm getName] is on the $found edge, not $side"
-      } elseif {[lsearch $layers $layer] < 0} {
-        fail "port [$bterm getName] is on $layer, not on [join $layers {, }]"
-      } elseif {[llength $span] == 2 && ($offset < [lindex $span 0] || $offset > [lindex $span 1])} {
-        fail "port [$bterm getName] at [format %.2f [um $offset]] um is not over its filterbank"
+if {[section pins]} {
+  set groups [list \
+    west $west_pins $west_pin_layers {} \
+    north $north_pins $edge_pin_layers [macro_span u_afb_tx] \
+    south $south_rx_pins $edge_pin_layers [macro_span u_afb_rx] \
+    south $south_tx_pins $edge_pin_layers [macro_span u_sfb]]
+  foreach {side patterns layers span} $groups {
+    set count 0
+    foreach pattern $patterns {
+      foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+          continue
+        }
+        incr count
+        lassign [port_side $bterm] found layer offset
+        if {$found ne $side} {
+          fail "port [$bterm getName] is on the $found edge, not $side"
+        } elseif {[lsearch $layers $layer] < 0} {
+          fail "port [$bterm getName] is on $layer, not on [join $layers {, }]"
+        } elseif {[llength $span] == 2 && ($offset < [lindex $span 0] || $offset > [lindex $span 1])} {
+          fail "port [$bterm getName] at [format %.2f [um $offset]] um is not over its filterbank"
+        }
       }
     }
-  }
-  if {$count == 0} {
-    fail "no port matches $patterns"
-  } else {
-    pass "$count ports of $patterns on the $side edge"
+    if {$count == 0} {
+      fail "no port matches $patterns"
+    } else {
+      pass "$count ports of $patterns on the $side edge"
+    }
   }
 }
 
 # ROUTING LAYERS
-set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
-set high 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-          fail "signal pin [$bterm getName] on [[$box getTechLayer] getName]"
+if {[section layers]} {
+  set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+  set high 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            fail "signal pin [$bterm getName] on [[$box getTechLayer] getName]"
+            incr high
+          }
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+          fail "signal net [$net getName] has wire on [$layer getName]"
           incr high
+          break
         }
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
-      set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        fail "signal net [$net getName] has wire on [$layer getName]"
-        incr high
-        break
+  if {$high == 0} {
+    pass "no signal pin or wire above $top_signal_layer"
+  }
+  if {$routed} {
+    set wired 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr wired
       }
+    }
+    if {$wired == 0} {
+      fail "no signal net has a wire, so $def_file is not routed"
     }
   }
 }
-if {$high == 0} {
-  pass "no signal pin or wire above $top_signal_layer"
+
+# SUPPLY LAYERS
+# The M8 and M9 mesh carries both supplies and forms their block pins.
+if {[section layers] && $routed} {
+  set supplies [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? $net : [continue]}}]
+  if {[llength $supplies] != 2} {
+    fail "[llength $supplies] supply nets, expected VDD and VSS"
+  }
+  foreach net $supplies {
+    set name [$net getName]
+    set wire_layers {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          lappend wire_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    set missing [lmap layer {M8 M9} {expr {$layer in $wire_layers ? [continue] : $layer}}]
+    if {[llength $missing] > 0} {
+      fail "$name has no mesh on [join $missing { and }]"
+    } else {
+      pass "$name has its mesh on M8 and M9"
+    }
+    array unset pin_layers
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          incr pin_layers([[$box getTechLayer] getName])
+        }
+      }
+    }
+    set stray {}
+    foreach layer [lsort [array names pin_layers]] {
+      if {$layer ni {M8 M9}} {
+        lappend stray "$pin_layers($layer) on $layer"
+      }
+    }
+    if {[array size pin_layers] == 0} {
+      fail "$name has no block pin"
+    } elseif {[llength $stray] > 0} {
+      miss supply_pins "$name has block pin shapes off the mesh: [join $stray {, }]"
+    } else {
+      pass "$name block pins only on M8 and M9"
+    }
+  }
 }
 
 # SCAN CHAINS
@@ -286,57 +410,88 @@ proc continues {inst chain} {
   }
   return [expr {[reaches_port $net "scan_out\[$chain\]"] || [llength [scan_successors $net]] > 0}]
 }
-set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-    fail "no scan_in\[$chain\]"
-    continue
+if {[section scan]} {
+  set lengths {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      fail "no scan_in\[$chain\]"
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set seen [dict create]
+    set ended 0
+    set inst ""
+    while {!$ended} {
+      set onward [lmap inst [scan_successors $net] {expr {[continues $inst $chain] ? $inst : [continue]}}]
+      if {[llength $onward] != 1} {
+        set after [expr {$inst eq "" ? "scan_in" : [$inst getName]}]
+        fail "chain $chain breaks after $length flops, at $after ([llength $onward] onward loads)"
+        break
+      }
+      set inst [lindex $onward 0]
+      if {[dict exists $seen [$inst getName]]} {
+        fail "chain $chain loops at [$inst getName]"
+        break
+      }
+      dict set seen [$inst getName] 1
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr length
+      }
+      set net [scan_output $inst]
+      set ended [reaches_port $net "scan_out\[$chain\]"]
+    }
+    if {$ended} {
+      lappend lengths $length
+    }
   }
-  set net [$scan_in getNet]
-  set length 0
-  set seen [dict create]
-  set ended 0
-  set inst ""
-  while {!$ended} {
-    set onward [lmap inst [scan_successors $net] {expr {[continues $inst $chain] ? $inst : [continue]}}]
-    if {[llength $onward] != 1} {
-      set after [expr {$inst eq "" ? "scan_in" : [$inst getName]}]
-      fail "chain $chain breaks after $length flops, at $after ([llength $onward] onward loads)"
-      break
-    }
-    set inst [lindex $onward 0]
-    if {[dict exists $seen [$inst getName]]} {
-      fail "chain $chain loops at [$inst getName]"
-      break
-    }
-    dict set seen [$inst getName] 1
+  set flops 0
+  foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr length
+      incr flops
     }
-    set net [scan_output $inst]
-    set ended [reaches_port $net "scan_out\[$chain\]"]
   }
-  if {$ended} {
-    lappend lengths $length
+  if {[llength $lengths] == $scan_chains} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread [expr {double($longest - $shortest) / $longest}]
+    set message [format "%d chains of %s flops (spread %.2f%%), %d of %d scan flops in chains" $scan_chains \
+      [join $lengths " "] [expr {100 * $spread}] [::tcl::mathop::+ {*}$lengths] $flops]
+    if {$spread > $scan_balance} {
+      fail $message
+    } else {
+      pass $message
+    }
   }
 }
-set flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr flops
+
+# SLVT SHARE
+# Every standard cell is counted but taps, fillers and decaps (LEF class CORE WELLTAP and CORE SPACER).
+if {[section slvt]} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match $slvt_cells [$master getName]]} {
+      incr slvt
+    }
   }
-}
-if {[llength $lengths] == $scan_chains} {
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set spread [expr {double($longest - $shortest) / $longest}]
-  set message [format "%d chains of %s flops (spread %.2f%%), %d of %d scan flops in chains" $scan_chains \
-    [join $lengths " "] [expr {100 * $spread}] [::tcl::mathop::+ {*}$lengths] $flops]
-  if {$spread > $scan_balance} {
-    fail $message
+  if {$cells == 0} {
+    fail "no standard cells in $def_file"
   } else {
-    pass $message
+    set share [expr {double($slvt) / $cells}]
+    set message [format "SLVT %d of %d standard cells, %.1f%% (limit %.0f%%)" $slvt $cells [expr {100 * $share}] \
+      [expr {100 * $slvt_share_limit}]]
+    if {$share > $slvt_share_limit} {
+      miss slvt_share $message
+    } else {
+      pass $message
+    }
   }
 }
 
