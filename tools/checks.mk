@@ -1,13 +1,12 @@
 # OWN CHECKS ON THE ROUTED LAYOUT
-# The checks read the ECO stage as it was built and never rebuild it, so a missing database, DEF,
-# SPEF or report is an error in the check itself. own-checks runs every check before it fails.
-# The fill stage leaves wires and timing alone, so CHECK_DB=7_final.odb CHECK_DEF=$(FINAL_DEF)
-# holds the filled layout to the same checks.
+# The checks read the filled layout as it was built and never rebuild it, so a missing database,
+# DEF, SPEF or report is an error in the check itself. own-checks runs every check before it fails.
+# The fill stage leaves wires and timing alone, so the ECO stage's parasitics serve.
 CHECK_THREADS = 4
 CHECK_PNR = laypnr -exit -threads $(CHECK_THREADS)
 CHECK_PENDING = signoff/pending
-CHECK_DB = 6_eco.odb
-CHECK_DEF = $(ECO_DEF)
+CHECK_DB = 7_final.odb
+CHECK_DEF = $(FINAL_DEF)
 CHECK_SPEF = eco.spef
 CHECK_ENV = $(LAYOUT_ENV) THREADS=$(CHECK_THREADS) PENDING=$(CHECK_PENDING) FROM_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF)
 CLOCK_TREE_REPORT = $(LAYOUT_DIR)/reports/clock_tree.txt

@@ -1,6 +1,6 @@
 VIEWS_DIR = $(BUILD)/views
 VIEWS_LAYOUT_DIR ?= $(BUILD)/layout
-VIEWS_DB ?= $(VIEWS_LAYOUT_DIR)/6_eco.odb
+VIEWS_DB ?= $(VIEWS_LAYOUT_DIR)/7_final.odb
 VIEWS_DB_STAMP = $(VIEWS_DB:.odb=.sha256)
 VIEWS_GDS ?= $(VIEWS_LAYOUT_DIR)/driftwood_sic.gds
 VIEWS_THREADS = 4
