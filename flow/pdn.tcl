@@ -13,12 +13,40 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Vias of the M6 to M9 stack and of the M8 to M9 mesh keep this cut pitch, since the
-# default arrays break the cut spacing of V6 and V8.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $mesh_cut_pitch
+# The M6 to M9 stack takes one column of V6 bars, 340 nm by 80 nm apart. The default array put
+# the bars 34 nm apart (V6 spacing is 45 nm) and left M7 pads as wide as the M9 strap, over the
+# 640 nm that M7 allows.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
+# The M8 to M9 mesh keeps this cut pitch, since the default array breaks the V8 spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+
+# BLOCK PINS
+# pdngen also gives the supply pins shapes where the rails and lower straps meet the core edge.
+# The block is joined from the M8 and M9 mesh alone, so each pin is made again from those shapes.
+foreach supply {VDD VSS} {
+  set bterm [[ord::get_db_block] findBTerm $supply]
+  set mesh_boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] in {M8 M9}} {
+        lappend mesh_boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {[llength $mesh_boxes] == 0} {
+    error "$supply has no pin shape on M8 or M9"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $mesh_boxes {
+    odb::dbBox_create $bpin {*}$shape
+  }
+  $bpin setPlacementStatus FIRM
+}
