@@ -103,8 +103,13 @@ proc domain_rank {inst} {
   return [expr {$domain($inst) eq "clk_reg" ? 0 : 1}]
 }
 
+# Synthesis folds a synchronizer's reset into its data input, so the wrapper's first flop is
+# also known by its name.
 proc first_stage {inst} {
   global domain
+  if {[string match {*.first_stage*} [$inst getName]]} {
+    return 1
+  }
   set source [data_source [[$inst findITerm D] getNet]]
   if {$source eq "" || ![info exists domain($source)]} {
     return 0
