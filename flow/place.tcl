@@ -1,5 +1,11 @@
 source [file dirname [file normalize [info script]]]/load.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. buffer_ports passes by scan_en, which is held by
+# case analysis, so its tree gets a root buffer here. The clocks get theirs from the tree.
+buffer_ports -inputs -outputs
+insert_buffer -net [[[$block findBTerm scan_en] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
