@@ -41,10 +41,8 @@ set_input_delay {*}$clk_edge -min 0 [get_ports {rxin_tvalid rxin_tdata[*]}]
 set_output_delay {*}$clk_edge -max 305 [get_ports {rxout_tvalid rxout_tdata[*]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {rxout_tvalid rxout_tdata[*]}]
 
-# Scan ports carry nothing in this mode, but keep the stream budget so that
+# Scan outputs carry nothing in this mode, but keep the stream budget so that
 # the chain ends stay close to the west edge.
-set_input_delay {*}$clk_edge -max 305 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_edge -max 305 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
 
@@ -55,6 +53,11 @@ set_input_delay {*}$reg_edge -max 4500 [get_ports {reg_req reg_we reg_addr[*] re
 set_input_delay {*}$reg_edge -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$reg_edge -max 4500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan inputs carry nothing in this mode. Every chain starts on register-port
+# flops, so the inputs take the register port's budget.
+set_input_delay {*}$reg_edge -max 4500 [get_ports {scan_in[*]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[*]}]
 
 # CROSSINGS
 # clk_reg and clk are asynchronous. Every crossing between them goes through a

@@ -52,3 +52,9 @@ set_output_delay {*}$reg_edge -min 0 [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # The reset pins have no clock, hence no hold relation.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+
+# CROSSINGS
+# Register-port data reaches clk flops only at their functional inputs, which capture nothing
+# while scan_en selects the scan input. Their hold against clk_reg is not checked in this mode.
+# The scan path between the domains keeps its check through the lockup latch.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_pins {u_regport.acc_*/D u_regport.u_req_sync.first_stage*/D}]

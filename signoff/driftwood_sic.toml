@@ -19,7 +19,7 @@ model = ["rtl/macro/fakeram7_64x21.sv"]
 
 [files]
 synth = "build/synth/driftwood_sic.v"
-def = "build/layout/placed.def"
+def = "build/layout/final.def"
 gds = "build/layout/driftwood_sic.gds"
 
 [[mode]]
@@ -49,7 +49,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.305]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "scan_out*"
