@@ -38,7 +38,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max
 
 # Each macro pin gets a buffer of its own beside it, a sibling of the leaf buffer that clocks
 # the nearest register on its gate. A macro pin on a leaf net took over 100 ps of slew there.
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach entry $macro_clocks {
   lassign $entry macro_pin register_pins
