@@ -31,8 +31,11 @@ if {[worst_slack ss max clk] < 0} {
   repair_timing -setup -setup_margin 0 -sequence size,swap,vt_swap
   set_dont_use $slvt_cells
 }
-if {[worst_slack ss min] < 0 || [worst_slack ff min] < 0} {
-  repair_timing -hold -hold_margin 5
+# Hold is repaired up to the margin, since the extraction here has come out a few ps from
+# sign-off's at FF.
+set hold_margin 5
+if {[worst_slack ss min] < $hold_margin || [worst_slack ff min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # LEGALIZE CHANGED CELLS

@@ -46,7 +46,7 @@ set m6_offset 2.689
 set mesh_width 1.6
 set mesh_spacing 2.0
 set m8_pitch 19.2
-set m9_pitch 20.0
+set m9_pitch 10.0
 set mesh_cut_pitch 0.114
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
