@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow, with its record beside this file. Cells and
 area are those of the last stage reached (at synthesis with the macros, at
 placement the standard cells alone). Slack is setup at SS against 678 ps:
-synthesis's estimate of the layout, or placed timing with ideal clocks.
+synthesis's estimate of the layout, placed timing with ideal clocks, the
+flow's extraction of the routed layout, or the sign-off command's timing in
+the signoff rows. ``signoff.csv`` holds the figures that the last whole
+sign-off run recorded (``make signoff RECORD=1``).
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +90,35 @@ synthesis's estimate of the layout, or placed timing with ideal clocks.
      - +0.7 (extracted)
      - 0
      - +22.4 SS, +5.9 FF
+     - 0
+     - 0
+   * - `signoff-01 <signoff-01.rst>`_
+     - whole sign-off, eco-01 filled
+     - 3
+     - 94,994
+     - 14,127
+     - +5.4 (sign-off)
+     - 0
+     - +22.5 SS, +4.8 FF; -159 shift
+     - 0
+     - 741 markers
+   * - `signoff-02 <signoff-02.rst>`_
+     - whole sign-off
+     - 3
+     - 94,733
+     - 14,100
+     - +13.2 (sign-off)
+     - 0
+     - +19.5 SS, +5.9 FF
+     - 0
+     - 0
+   * - `signoff-03 <signoff-03.rst>`_
+     - whole sign-off, SIGNOFF PASS
+     - 3
+     - 94,880
+     - 14,106
+     - +7.0 (sign-off)
+     - 0
+     - +23.9 SS, +6.9 FF
      - 0
      - 0
