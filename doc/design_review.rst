@@ -8,10 +8,9 @@ the fix now in the specification, and the test or run that covers it. Test
 names are the testbench runs (``+test=NAME``; ``low_level`` also runs the
 passthrough and shared-subband cases), the model's self-test and the make
 targets named; runs are in ``runs/``. Rows that name a placed or routed
-figure are covered as far as the flow's own extraction goes
-(``runs/route-01.rst``, ``runs/eco-01.rst``, where hold at FF includes the
-macro pins); the sign-off command's timing of the routed layout is not run
-yet.
+figure are covered by the whole sign-off runs of the routed layout
+(``runs/signoff-01.rst`` to ``runs/signoff-03.rst``), where setup at SS and
+hold at SS, TT and FF are timed on every register and macro pin.
 
 .. list-table::
    :header-rows: 1

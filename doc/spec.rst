@@ -670,8 +670,12 @@ because the filterbanks came out larger than estimated.
   them (five west pins on M6 in one trial), so pins use the layers that carry
   no supply.
 * Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, and an M8 and M9 mesh
-  of 1.6 um straps (19.2 and 20 um pitch) that carries VDD and VSS and forms
-  the block pins. Signals use M1 to M7.
+  of 1.6 um straps (19.2 and 10 um pitch) that carries VDD and VSS and forms
+  the block pins. Signals use M1 to M7. Each M6 strap meets each M9 strap in
+  a via stack of one column of V6 bars, because wider arrays broke the V6
+  spacing and left M7 pads wider than M7 allows. At a 20 um M9 pitch those
+  stacks left 3.4% of static drop at the edge macros, so the M9 pitch is
+  10 um.
 
 Clocking
 --------
@@ -707,3 +711,17 @@ still fit.
 
 The latency budget is 2,200 cycles. The prototype pair's group delay is
 1,524 cycles, and the pipeline adds 253 (Latency), so 423 cycles remain.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The whole
+sign-off runs on the routed layout (``runs/signoff-01.rst`` and
+``runs/signoff-02.rst``) called for no RTL change: setup is met at SS, and
+each lane's MAC stages lie within 17 ps of each other. The outline stays as
+the Floorplan derives it from 63% utilization: a die equal to the core,
+327.02 um by 81.81 um (26,754 um2), 303 rows of 0.27 um by 6,056 sites of
+0.054 um. The routed layout fills 61.4% of it.
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and its commit message gives that reason.
