@@ -90,7 +90,8 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) early
 	$(MAKE) layout-check
-	$(MAKE) eqcheck EQ_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) eqcheck
+	$(MAKE) final-netlist
 	$(MAKE) gds
 	$(MAKE) views
 
