@@ -10,99 +10,117 @@ taps each), adapted by order-2 decorrelated affine projection through a
 shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
 122.88 Msps stream. The block has three lanes and 12 SRAM macros.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/layout.png)
 
-The design is **not signed off**. It is routed at full size with scan chains,
-copies of its broadcast registers and a clock tree, and meets setup and hold
-at SS and FF by the flow's own extraction after an ECO stage. GDS, the
-hand-off views and the whole sign-off run are the next work (see Status).
+The picture is the routed and filled layout, 327.02 um by 81.81 um, drawn by
+`make picture` (`flow/picture.tcl`) from `build/layout/final.def`.
+
+The block is **signed off**: the whole `signoff run` of the routed, filled
+layout ended in `SIGNOFF PASS` with 28 checks passed, among them setup and
+hold in both modes at SS, TT and FF, DRC, LVS, static IR drop, power, the
+bench, coverage, mutants and gate-level simulation (`runs/signoff-03.rst`).
+The project's own checks pass on the same layout. The figures below come
+from that run and from `make own-checks` on its layout, at commit f494550.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, signoff bench check |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, sign-off bench check |
 | Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload` |
-| Adaptation step | at most 192 cycles | 141 | bench `workload` (STEP_CYCLES) |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs | `runs/bench-01.rst` |
-| Setup at SS, `clk` 678 ps | WNS >= 0 | +0.7 ps routed, after the ECO, extracted by the flow (-6.7 ps before it) | `runs/eco-01.rst` |
-| Hold at SS and FF | >= 0 | +22.4 ps SS, +5.9 ps FF, routed and extracted | `runs/route-01.rst` |
-| Clock skew, `clk` | 30 ps aimed | 47.4 ps SS, 24.1 ps FF | `runs/route-01.rst` |
-| Router violations | 0 | 0, no overflow | `runs/route-01.rst` |
-| SLVT share | at most 25% of cells | 2.3% routed | `runs/route-01.rst` |
-| Utilization | 63% | 59.9% placed; routed figure not yet measured | `runs/route-01.rst` |
-| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 flops, each shifts its pattern | `make scan-shift` in CI |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Stage balance | within 50 ps | not yet measured | |
-| Placed cells | about 88,000 | 91,768 placed, 94,994 routed | `runs/route-01.rst` |
-
-The bench figures come from commit 9f2de61 (`runs/bench-01.rst`) and the
-layout figures from `make route` at commit ac29c82 (`runs/route-01.rst`) and
-`make eco` on that layout (`runs/eco-01.rst`).
+| Adaptation step | at most 192 cycles | 141 | bench `workload` |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | sign-off bench and gatesim |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +7.0, +187.6, +230.9 ps | `runs/signoff-03.rst` |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +23.9, +10.6, +6.9 ps | `runs/signoff-03.rst` |
+| Clock skew, `clk` | 30 ps aimed | 22.0 ps SS, 18.5 ps FF (insertion 273 to 295 ps at SS) | `make own-checks` |
+| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) | `runs/signoff-03.rst` |
+| Power, TT workload | | 48.2 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/signoff-03.rst` |
+| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows) | `runs/signoff-03.rst` |
+| SLVT share | at most 25% of cells | 0.5% | `make own-checks` |
+| Utilization | 63% | 61.4% routed | `runs/signoff-03.rst` |
+| Stage balance | within 50 ps in every lane | 11.1 ps at most | `make own-checks` |
+| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 flops, each shifts its pattern | `make scan-shift` |
+| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
+| Placed cells | about 88,000 | 94,880 routed (87,599 synthesized) | `runs/signoff-03.rst` |
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`), layout picture |
 | `rtl/` | synthesizable SystemVerilog, one module per file; `rtl/macro/` holds the simulation models of the SRAM macros |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated cases (`tests/cases/`), the four-state reset bench and the lane-count sweep |
+| `tests/` | generated cases (`tests/cases/`), the four-state reset bench, the lane-count sweep and the scan shift bench |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, scan, placement and cloning scripts |
-| `scripts/` | the layout check against the floorplan and scan targets |
+| `flow/` | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO, fill and hand-off view scripts |
+| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing) and the GDS merge |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
-| `runs/` | table and records of the runs |
+| `runs/` | table and records of the runs, and `signoff.csv`, the recorded figures of the last whole sign-off run |
 
 ## Building and testing
 
 The project needs the installed synthesis, place-and-route, simulation and
-equivalence tools listed in `tools/README.rst`, Verilator, OpenROAD, Python 3
-with numpy, and the machine's `signoff` command, which is the project's
-sign-off. Only a `SIGNOFF PASS` from it is signed off.
+equivalence tools listed in `tools/README.rst`, OpenROAD, KLayout's Python
+module, Verilator, Python 3 with numpy, and the machine's `signoff` command,
+which is the project's sign-off. Only a `SIGNOFF PASS` from it is signed off.
 
 The test command, which CI runs from a clean checkout, is
 
     make ci
 
 It runs the model's self-test and case check, `signoff run --only
-lock,design,bench` and the mutants, the four-state reset simulation, the
-lane-count sweep, synthesis, the layout through detailed routing and the
-ECO stage with the scan shift simulation and the route check, the layout check, `signoff run
---early` on the placed layout, and the equivalence proof of the synthesized
-netlist against the RTL. `make signoff` runs the whole sign-off.
+lock,design,bench,coverage` and the mutants, the four-state reset
+simulation, the lane-count sweep, synthesis, the layout through detailed
+routing, the ECO and fill stages with the scan shift simulation, the route
+check and the project's own layout checks, `signoff run --early` on the
+placed layout, the placed layout check, the equivalence proof of the
+synthesized netlist against the RTL, the final netlist, the GDS merge and
+the hand-off views.
+
+`make signoff` builds the layout and the GDS from the checkout, runs the scan
+shift simulation on the final netlist, the four-state reset simulation and
+the own checks, and then the whole `signoff run signoff/driftwood_sic.toml`;
+`make signoff RECORD=1` writes its figures to `runs/signoff.csv`. A whole run
+takes about 35 minutes and 10 GB.
+
+`make views` writes the hand-off views to `build/views/`: the GDS, the
+abstract LEF, Liberty timing models at SS and at FF (each from a session with
+one corner loaded and an SDC without driving cells), the netlist with and
+without supply pins, the SPEF and a standalone SDC.
+
+## RTL freeze
+
+The RTL is frozen (specification, section RTL freeze). The outline is
+327.02 um by 81.81 um, die equal to core, from 63% utilization. An RTL change
+now needs a reason from a report, a review or a failing test, written in its
+commit message.
 
 ## Status
 
-Done and checked by the runs above:
-
-* The specification, interface and design-review table in `doc/`, the
-  bit-exact model with its six cases, the RTL of every unit, and the
-  testbench. The sign-off command's `lock`, `design` and `bench` checks pass
-  (11 of 11 bench items, seven runs), and `mutants` passes with 28 of 30
-  mutants caught and 18 of 20 in control logic.
-* Synthesis, floorplan, power grid, scan swap and stitch, cloning of the
-  broadcast registers, placement, clock tree and routing at full size, with
-  `signoff run --early` passing on the placed layout, a shift simulation
-  through all eight chains of the placed netlist, and the equivalence proof
-  of the synthesized netlist against the RTL.
-
 Open:
 
-* Setup is met by only 0.7 ps, and by the flow's extraction, not yet by the
-  sign-off command's.
-* GDS, the hand-off views and the whole sign-off run. IR drop, stage balance,
-  DRC and LVS are not yet measured.
-* Four mutants survive; `runs/bench-01.rst` reads each, and none can be
-  seen at the ports, so no better test has been found for them.
-* Placement reaches the -34 ps goal only with SLVT (20% of cells, against
-  -84.9 ps with LVT and RVT alone). The worst paths lie inside the basis
-  generator's product trees and the lanes' filter multiplier, and want one
-  more register stage in the RTL.
+* Setup at SS has 7 ps of slack and the static drop 0.09% of margin. The
+  drop is fed over the block's M9 pin shapes and counts the SRAMs at the
+  power that the configuration gives them, so the chip's bump plan and the
+  real SRAM figures decide the last word.
+* The equivalence checker proves the synthesized netlist equal to the RTL,
+  but ends without an answer on the final netlist of the routed layout
+  (`tools/README.rst`). The final netlist is held equal to the
+  synthesized one by the sign-off command's `equiv` check in the whole run,
+  not by a proof of our own, so CI proves the synthesized netlist only.
+* The DRC check ran on 60 of the die's 297 windows of 10 um, drawn by the
+  sign-off command.
+* The sign-off RTL comparison rests 1,700 of 45,645 compare points, all in
+  the lanes' partial-product registers, on 20,000 random cycles rather than
+  a proof.
+* Four mutants survive; `runs/bench-01.rst` reads each, and none can be seen
+  at the ports, so no better test has been found for them.
 * 426 copies of broadcast registers shift outside the scan chains.
+* The scan shift simulation models LVT and SLVT cells by their RVT twins.
 * The locked planned size disagrees with the specification (see
   `signoff/pending`).
-* The equivalence proof covers the synthesized netlist, not yet the routed
-  one.
+* With three lanes the block has 12 SRAM macros, not the 14 of the four-lane
+  plan (specification, section Size).
