@@ -60,6 +60,17 @@ $(GDS): $(LAYOUT_DIR)/gds.sha256
 	@mv $@.part $@
 	@grep '^merge:' $(LAYOUT_DIR)/logs/gds.log
 
+# LAYOUT EQUIVALENCE
+# The final netlist against the synthesized one, with registers paired by name and each placement
+# copy on its original. Together with eqcheck this takes the RTL to the final netlist.
+.PHONY: layout-equiv
+
+layout-equiv: $(NETLIST) $(FINAL_NETLIST)
+	python3 scripts/layout_equiv.py $(NETLIST) $(FINAL_NETLIST) $(BUILD)/layout-equiv
+
+clean::
+	rm -rf $(BUILD)/layout-equiv
+
 # MODEL
 model-check:
 	python3 model/sicmodel.py --selftest
@@ -91,7 +102,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) eqcheck
-	$(MAKE) final-netlist
+	$(MAKE) layout-equiv
 	$(MAKE) gds
 	$(MAKE) views
 

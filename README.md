@@ -76,9 +76,9 @@ lock,design,bench,coverage` and the mutants, the four-state reset
 simulation, the lane-count sweep, synthesis, the layout through detailed
 routing, the ECO and fill stages with the scan shift simulation, the route
 check and the project's own layout checks, `signoff run --early` on the
-placed layout, the placed layout check, the equivalence proof of the
-synthesized netlist against the RTL, the final netlist, the GDS merge and
-the hand-off views.
+placed layout, the placed layout check, the equivalence proofs of the
+synthesized netlist against the RTL and of the final netlist against the
+synthesized one, the GDS merge and the hand-off views.
 
 `make signoff` builds the layout and the GDS from the checkout, runs the scan
 shift simulation on the final netlist, the four-state reset simulation and
@@ -108,9 +108,10 @@ Open:
   real SRAM figures decide the last word.
 * The equivalence checker proves the synthesized netlist equal to the RTL,
   but ends without an answer on the final netlist of the routed layout
-  (`tools/README.rst`). The final netlist is held equal to the
-  synthesized one by the sign-off command's `equiv` check in the whole run,
-  not by a proof of our own, so CI proves the synthesized netlist only.
+  (`tools/README.rst`). The final netlist is proved equal to the synthesized
+  one by open tools instead (`make layout-equiv`), with registers paired by
+  name, which holds from an all-zero start rather than from every power-up
+  state.
 * The DRC check ran on 60 of the die's 297 windows of 10 um, drawn by the
   sign-off command.
 * The sign-off RTL comparison rests 1,700 of 45,645 compare points, all in
