@@ -81,3 +81,10 @@ Setup at SS has 7 ps and the static drop 0.09% of margin. The drop is
 static, fed over the M9 pin shapes, and takes the macros' power from
 ``[power.macro_mw]``, so it is an estimate that the integration's bump plan
 and the SRAMs' real figures can move.
+
+``make signoff`` from an empty build folder at commit b08bbc8 then rebuilt
+the layout from synthesis with the same stage figures, ran the scan shift
+simulation of the final netlist, the four-state reset simulation and the own
+checks, and the whole sign-off again: ``SIGNOFF PASS driftwood_sic: 29
+passed``, the record check among them (18 of 18 figures within 2% of
+``runs/signoff.csv``). It took 47 minutes and 11.1 GB in all.
