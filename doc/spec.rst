@@ -77,6 +77,15 @@ At three lanes synthesis gives 89,718 cells and placement 94,046, and a
 trial at two lanes gave 75,660 and 78,625, which confirms the choice (see
 ``runs/place-02.rst``). The outline is derived from that placement (Floorplan).
 
+The planned size is therefore the block as built: three lanes, 12 SRAM
+macros, 87,599 synthesized cells and 94,880 placed cells in the last whole
+sign-off run (``runs/signoff-03.rst``). The size limit of the sign-off
+configuration, ``cells = 176000``, is not this size but the size check's
+ceiling, twice the estimate of 88,000, so that a lane count or a register
+policy can change without a new limit; the check holds synthesis to at most
+1.5 times it. The outline is held separately, by the die area goal of at most
+26,760 um2 (327.02 x 81.81 um, declared at RTL freeze).
+
 Data flow
 ---------
 

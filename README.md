@@ -121,7 +121,5 @@ Open:
   at the ports, so no better test has been found for them.
 * 426 copies of broadcast registers shift outside the scan chains.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
-* The locked planned size disagrees with the specification (see
-  `signoff/pending`).
 * With three lanes the block has 12 SRAM macros, not the 14 of the four-lane
   plan (specification, section Size).
