@@ -14,8 +14,9 @@ LAYOUT_ENV = NETLIST=$(NETLIST) SDC_FILES="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DI
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/units.tcl tools/layout.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(LAYOUT_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_INPUTS = $(LAYOUT_DIR)/1_floorplan.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl \
-	flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
-CLONE_INPUTS = $(LAYOUT_DIR)/2_1_global.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/clone.tcl
+	flow/global_place.tcl
+CLONE_INPUTS = $(LAYOUT_DIR)/2_1_global.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/clone.tcl \
+	flow/scan_stitch.tcl flow/scan_enable.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_2_clone.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/place.tcl \
 	flow/path_report.tcl design.json $(RTL_FILES)
 
@@ -75,7 +76,7 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/picture.sha256 | $(PLACED_DEF)
 		|| { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
 layout-check: $(PLACED_DEF)
-	@DEF=$(PLACED_DEF) $(VIEWER) scripts/check_layout.tcl > $(LAYOUT_DIR)/logs/check.log 2>&1; \
+	@DEF=$(PLACED_DEF) CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.txt $(VIEWER) scripts/check_layout.tcl > $(LAYOUT_DIR)/logs/check.log 2>&1; \
 		status=$$?; grep -e '^ok:' -e '^FAIL' -e '^layout check' -e 'Error' $(LAYOUT_DIR)/logs/check.log; exit $$status
 
 clean::
