@@ -511,7 +511,13 @@ Setup is timed at SS 0.63 V 100 C and hold at SS and FF, with 5% derate early
 and late, 20 ps setup and 8 ps hold uncertainty on ``clk`` (300 ps setup on
 ``clk_reg``). In ``shift`` ``scan_en`` is 1. Full scan has 8 chains within 5% of
 each other. Scan flops are SDFH (QN only, so chains invert), and chains that
-cross from ``clk_reg`` to ``clk`` get a lockup latch.
+cross from ``clk_reg`` to ``clk`` get a lockup latch. Chains are stitched by
+location after register cloning, so the copies that placement makes of
+broadcast registers are on the chains too. The six flops of the three reset
+synchronizers (``u_rst_sync``, ``u_rst_reg_sync``, ``u_rst_port_sync``) are
+the only flops left out: they have an asynchronous set, which no scan flop of
+the kit has, and a synchronizer that shifted would reset the block during
+shift.
 
 Unit interfaces
 ---------------

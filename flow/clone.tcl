@@ -217,6 +217,12 @@ foreach inst $candidates {
   lappend cloned [list [$inst getName] $kept [llength $load_group($keep)] $copies]
 }
 
+# SCAN CHAINS
+# Stitched once the copies stand near their loads, so that every flop of the final netlist,
+# copies included, is on a chain.
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable.tcl
+
 # LEGALIZE AND TIME
 detailed_placement
 estimate_parasitics -placement

@@ -15,8 +15,4 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# SCAN CHAINS
-source $flow_dir/scan_stitch.tcl
-source $flow_dir/scan_enable.tcl
-
 write_db $layout_dir/2_1_global.odb

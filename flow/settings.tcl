@@ -59,6 +59,10 @@ set clone_wire_delay 0.5
 
 set scan_chains 8
 set scan_balance 0.05
+set scan_flop_masters {SDF* DFF*}
+# The reset synchronizers' flops have asynchronous set, which no scan flop of the kit has, and a
+# reset synchronizer that shifts would reset the block during shift.
+set scan_exempt {u_rst_sync.* u_rst_reg_sync.* u_rst_port_sync.*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_en_fanout 32
 set scan_en_buffer BUFx4f_ASAP7_75t_R

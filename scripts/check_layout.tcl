@@ -351,8 +351,8 @@ if {[section layers] && $routed} {
 }
 
 # SCAN CHAINS
-# A copy made for placement shares its register's scan input and ends there, so the chain goes on
-# through the load whose output reaches further.
+# Where a scan input feeds several flops, the chain goes on through the one whose output reaches
+# further, and a flop that hangs off the chain counts as on no chain.
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} $master]
 }
@@ -410,8 +410,57 @@ proc continues {inst chain} {
   }
   return [expr {[reaches_port $net "scan_out\[$chain\]"] || [llength [scan_successors $net]] > 0}]
 }
+proc is_flop {master} {
+  global scan_flop_masters
+  foreach pattern $scan_flop_masters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc exempt_from_scan {name} {
+  global scan_exempt
+  foreach pattern $scan_exempt {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The chain report gives the length that stitching made for each chain.
+proc reported_lengths {path} {
+  global scan_chains
+  if {![file readable $path]} {
+    error "cannot read the chain report $path"
+  }
+  set handle [open $path]
+  set lengths [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^chain (\d+) length (\d+) } $line -> chain length] || $chain >= $scan_chains
+        || [dict exists $lengths $chain]} {
+      error "unexpected line in the chain report: $line"
+    }
+    dict set lengths $chain $length
+  }
+  close $handle
+  if {[dict size $lengths] != $scan_chains} {
+    error "the chain report lists [dict size $lengths] chains, not $scan_chains"
+  }
+  return $lengths
+}
+
 if {[section scan]} {
+  if {![info exists ::env(CHAIN_REPORT)]} {
+    error "the scan check needs CHAIN_REPORT"
+  }
+  set reported [reported_lengths $::env(CHAIN_REPORT)]
   set lengths {}
+  set chained [dict create]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -436,28 +485,50 @@ if {[section scan]} {
         break
       }
       dict set seen [$inst getName] 1
-      if {[string match SDF* [[$inst getMaster] getName]]} {
+      if {[is_flop [[$inst getMaster] getName]]} {
         incr length
+        dict set chained [$inst getName] $chain
       }
       set net [scan_output $inst]
       set ended [reaches_port $net "scan_out\[$chain\]"]
     }
     if {$ended} {
       lappend lengths $length
+      if {$length != [dict get $reported $chain]} {
+        fail "chain $chain has $length flops, the chain report [dict get $reported $chain]"
+      }
     }
   }
+
+  # Every flop of the netlist is on a chain, or exempt with a reason in the settings.
   set flops 0
+  set exempt 0
+  set unchained {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr flops
+    if {![is_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr flops
+    if {[dict exists $chained [$inst getName]]} {
+      continue
+    } elseif {[exempt_from_scan [$inst getName]]} {
+      incr exempt
+    } else {
+      lappend unchained [$inst getName]
     }
   }
+  if {[llength $unchained] > 0} {
+    fail "[llength $unchained] flops on no chain: [join [lrange $unchained 0 9] {, }]"
+  } else {
+    pass "all $flops flops on a chain but $exempt exempt ($scan_exempt)"
+  }
+
   if {[llength $lengths] == $scan_chains} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     set spread [expr {double($longest - $shortest) / $longest}]
-    set message [format "%d chains of %s flops (spread %.2f%%), %d of %d scan flops in chains" $scan_chains \
-      [join $lengths " "] [expr {100 * $spread}] [::tcl::mathop::+ {*}$lengths] $flops]
+    set message [format "%d chains of %s flops (spread %.2f%%), as reported" $scan_chains \
+      [join $lengths " "] [expr {100 * $spread}]]
     if {$spread > $scan_balance} {
       fail $message
     } else {

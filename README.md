@@ -119,7 +119,6 @@ Open:
   a proof.
 * Four mutants survive; `runs/bench-01.rst` reads each, and none can be seen
   at the ports, so no better test has been found for them.
-* 426 copies of broadcast registers shift outside the scan chains.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
 * With three lanes the block has 12 SRAM macros, not the 14 of the four-lane
   plan (specification, section Size).
