@@ -11,14 +11,14 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))
 
-.PHONY: eqcheck
+.PHONY: synth-equiv
 .SECONDEXPANSION:
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with every input one level below. Where the RTL reads past
 # the end of a vector the reference holds x, and the netlist may take any value
 # there, as gatesyn help ref advises.
-eqcheck: $$(EQ_NETLIST) $(NETLIST)
+synth-equiv: $$(EQ_NETLIST) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top driftwood_sic $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) \
