@@ -62,7 +62,8 @@ $(GDS): $(LAYOUT_DIR)/gds.sha256
 
 # LAYOUT EQUIVALENCE
 # The final netlist against the synthesized one, with registers paired by name and each placement
-# copy on its original. Together with eqcheck this takes the RTL to the final netlist.
+# copy on its original. With the synthesized netlist's proof against the RTL (synth-equiv), this
+# takes the RTL to the final netlist.
 .PHONY: layout-equiv
 
 layout-equiv: $(NETLIST) $(FINAL_NETLIST)
@@ -101,7 +102,7 @@ ci:
 	$(MAKE) own-checks
 	$(MAKE) early
 	$(MAKE) layout-check
-	$(MAKE) eqcheck
+	$(MAKE) synth-equiv
 	$(MAKE) layout-equiv
 	$(MAKE) gds
 	$(MAKE) views

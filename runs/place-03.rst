@@ -47,4 +47,5 @@ with no wire to blame. The fix is a further split of those sums in the RTL;
 until then the margin at placement rests on SLVT.
 
 The early sign-off run passed lock, placement (taps), sdc, constrained and
-exceptions; eqcheck proved the synthesized netlist equal to the RTL.
+exceptions, and the equivalence checker proved the synthesized netlist equal
+to the RTL.

@@ -43,11 +43,10 @@ Result
      - 15,996.4
 
 Of the standard cells 37,158 are LVT and 60,351 RVT. The synthesis log
-closes with::
-
-    Note: [FLOW-040] 97523 cells, 16588 of them registers, area 15996.4; the clock
-    of 678 ps is missed by 69 ps, by an estimate of the layout (wires, clock tree,
-    buffers at the ports)
+closes with 97,523 cells, 16,588 of them registers, and an area of
+15,996.4 um2, and estimates that the clock of 678 ps is missed by 69 ps once
+wires, the clock tree and port buffers are counted (``tools/README.rst``
+quotes this log line).
 
 The timing of the netlist with wires by fan-out alone and no repair gives a
 worst slack of -242 ps.
@@ -161,11 +160,8 @@ reset mode. Units proved alone in under 10 s each, but for the basis
 generator, which reads past the end of ``lane_map`` and ``lane_shift``
 (``rtl/basis.sv``). Its reference holds x there and the netlist any value,
 so the job now lets an x match any value when the reference has one, and
-the whole netlist then proved equal in 52 s::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-    mode replace, with registers free (not paired one to one), assuming inputs
-    held at constants: scan_en=0; ... golden_x: dont_care ...
+the whole netlist then proved equal in 52 s (exit 0, with registers free,
+``scan_en`` held at 0 and an x of the reference free to match any value).
 
 A copy with one AND2 turned into an OR2 did not pass (exit 2 after 15
 minutes). The netlist was not laid out in this run.

@@ -1,7 +1,8 @@
 synth-02: synthesis of the committed three-lane design
 ======================================================
 
-We ran ``make synth`` and ``make eqcheck`` in a fresh export of commit
+We ran ``make synth`` and the equivalence check of the netlist against the
+RTL (now ``make synth-equiv``) in a fresh export of commit
 bd8269a, whose RTL default is now three lanes, to see that the committed
 files alone rebuild the netlist and prove it.
 
@@ -36,11 +37,10 @@ files alone rebuild the netlist and prove it.
      - 89,718
      - 14,490.6
 
-Of the standard cells 37,391 are LVT and 52,315 RVT. The log reports::
-
-    Note: [FLOW-040] 89718 cells, 14488 of them registers, area 14490.5; the clock
-    of 678 ps is missed by 16 ps, by an estimate of the layout (wires, clock tree,
-    buffers at the ports)
+Of the standard cells 37,391 are LVT and 52,315 RVT. The log reports
+89,718 cells, 14,488 of them registers, an area of 14,490.5 um2, and an
+estimated miss of 16 ps on the clock of 678 ps once wires, the clock tree
+and port buffers are counted.
 
 The 16 ps are on the output ports, from the output registers of the
 synthesis filterbank (``u_sfb.u_mac.y_i``) to ``rxout_tdata``. Synthesis
@@ -52,10 +52,9 @@ miss by 6.6 ps, from ``u_basis.b_re`` to ``u_basis.pair_ir``
 ``u_afb_tx.u_mac.hi_i`` (``rtl/fb_mac.sv``). The transform stages that
 led synth-01 are no longer among the latest paths.
 
-The netlist proved equal to the RTL, 43 s for the whole ``make eqcheck``::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-    mode replace, with registers free (not paired one to one), ...
+The netlist proved equal to the RTL, 43 s for the whole equivalence step
+(exit 0, registers free, the certificate checked; ``tools/README.rst``
+quotes the verdict line).
 
 Against 88,000 placed cells, three lanes give 96,900 to 111,200 placed
 cells at 8 to 24% growth, and the trial placement of three lanes (place-02)
