@@ -8,8 +8,11 @@ SIM_OPTIONS = --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --
 
 FOURSTATE_DIR = $(BUILD)/fourstate
 LANES_DIR = $(BUILD)/lanes
+RESET_SEED ?= 7
+RESET_RUN = reset-random-seed$(RESET_SEED)
+RESET_DIR = $(BUILD)/$(RESET_RUN)
 
-.PHONY: fourstate lanes sim-tools
+.PHONY: fourstate lanes reset-random sim-tools
 
 # A missing simulator or cell model stops the run before any bench is built.
 sim-tools:
@@ -54,6 +57,35 @@ lanes: sim-tools
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "lanes: failed for$$failed"; exit 1; fi
+
+# The block starts from random register and memory contents drawn from RESET_SEED, which also
+# seeds the bench. A miss passes only where signoff/pending names its key.
+reset-random: sim-tools
+	@rm -rf $(RESET_DIR)
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(SIM_FILES) tests/reset/reset_random_tb.sv "-v $(SIM_ICG_MODEL)" > $(RESET_DIR)/files.f
+	@start=$$(date +%s); \
+	$(SIM) sim -f $(RESET_DIR)/files.f --top reset_random_tb $(if $(LANES),-G LANES=$(LANES)) \
+		--timescale 1ns/1ps --seed $(RESET_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+		--two-state=random:$(RESET_SEED) --two-state-module driftwood_sic > $(RESET_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	echo "$(RESET_RUN): $$(( $$(date +%s) - start )) s, exit $$status" >> $(RESET_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -qE '^reset-random: (PASS|[0-9]+ misses)$$' $(RESET_DIR)/sim.log; then \
+		grep -m 20 -e 'reset-random' -e 'rror' $(RESET_DIR)/sim.log; \
+		echo "$(RESET_RUN): FAIL, exit $$status, $(RESET_DIR)/sim.log"; \
+		exit 1; \
+	fi; \
+	unlisted=""; \
+	for key in $$(sed -n 's/^reset-random: miss \([a-z_]*\):.*/\1/p' $(RESET_DIR)/sim.log | sort -u); do \
+		if awk '{print $$1}' signoff/pending | grep -qx "$$key"; then echo "$(RESET_RUN): open, $$key is listed"; \
+		else unlisted="$$unlisted $$key"; fi; \
+	done; \
+	grep -m 20 '^reset-random: miss' $(RESET_DIR)/sim.log; \
+	if [ -n "$$unlisted" ]; then echo "$(RESET_RUN): FAIL, misses not listed:$$unlisted"; exit 1; fi; \
+	echo "$(RESET_RUN): PASS"
+
+clean::
+	rm -rf $(BUILD)/reset-random-seed*
 
 clean::
 	rm -rf $(FOURSTATE_DIR) $(LANES_DIR)
