@@ -92,6 +92,7 @@ ci:
 	$(MAKE) mutants
 	$(MAKE) fourstate
 	$(MAKE) lanes
+	$(MAKE) reset-random
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) scan-shift

@@ -59,7 +59,10 @@ hold at SS, TT and FF are timed on every register and macro pin.
      - The lane's gate also opens during compute reset, the clear sweep and
        any access to the lane. The sweep clears every lane.
      - ``registers`` (disabled lane's window reads 0); four-state reset
-       simulation with every lane disabled (``make fourstate``)
+       simulation with every lane disabled (``make fourstate``); every gate
+       open through a minimum ``rst_n`` and each unit clocked in its reset,
+       and the gates closed while idle and for disabled lanes while running
+       (``make reset-random``)
    * - DR-06
      - With no frame marker, the first accepted TX beat depended on the cycle
        the clear ended, pairing TX m-2 with RX m on one start and RX m+1 on
@@ -83,8 +86,13 @@ hold at SS, TT and FF are timed on every register and macro pin.
      - The compute half of the handshake is reset only by ``rst_reg_n``
        synchronized into ``clk``; ``rst_n`` only holds off new accesses; the
        outcome of an access in flight is stated.
-     - ``resets`` (each reset in every cycle of a read and a write, an access
-       in the first cycle after each reset)
+     - ``resets``: ``rst_n`` alone (16 cycles) and both resets in traffic,
+       ``rst_reg_n`` alone (40 to 50 ns) across a write, each reset in every
+       ``clk_reg`` cycle of a tap read and a tap write, an access in the first
+       cycle after each reset, and both at their minimum at power-on. Both at
+       their minimum from unknown flops in ``make fourstate`` and from random
+       flops and memories in ``make reset-random`` (seed 7), which then
+       repeats each reset alone at its minimum while running.
    * - DR-09
      - The per-stage logic budget was taken as 560 ps; with scan flop, derate,
        uncertainty and skew it is about 490 ps.

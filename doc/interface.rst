@@ -295,3 +295,17 @@ its acknowledge. One not yet performed waits for the reset and the clear to
 end, and is then performed. A write in flight when ``rst_reg_n`` asserts may
 land or not, and the host reads back to know. An access in the first
 ``clk_reg`` cycle after either reset ends is performed normally.
+
+We test each reset at its minimum length. The testbench's ``resets`` run
+applies ``rst_n`` alone and both resets in traffic, ``rst_reg_n`` alone
+across a write, both together at power-on, and each reset in every
+``clk_reg`` cycle of a tap read and of a tap write. Both together are also
+applied from unknown flops (``make fourstate``) and from random flops and
+memory contents (``make reset-random``, seed 7). The random-start run then
+repeats each reset alone while running. It checks the outputs and the
+registers against this section, and the clock gates against the design
+specification (Clear, reset and clock gating). A reset alone is not
+started from a random state, because the other domain's random state has
+no defined outcome. From the random start, the reset clear leaves address
+255 of each filterbank ring as it was (``runs/bench-02.rst``), which is an
+open miss.

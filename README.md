@@ -117,8 +117,15 @@ Open:
 * The sign-off RTL comparison rests 1,700 of 45,645 compare points, all in
   the lanes' partial-product registers, on 20,000 random cycles rather than
   a proof.
-* Four mutants survive; `runs/bench-01.rst` reads each, and none can be seen
-  at the ports, so no better test has been found for them.
+* Four mutants survive the sign-off mutant check; `runs/bench-02.rst` reads
+  each. None can be seen at the ports, and the sign-off testbench may not
+  reach inside the block.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
+* From a random start, the reset clear leaves address 255 of each filterbank
+  ring as it was, because the filterbank gates close before the last write
+  of the sweep (`runs/bench-02.rst`). Every start clears the rings again, so
+  no port shows it; it is listed in `signoff/pending`.
+* Of those, mutant 18 (a clock gate's test enable held at 1) is caught by
+  the random-start reset run, which checks every gated clock.
 * With three lanes the block has 12 SRAM macros, not the 14 of the four-lane
   plan (specification, section Size).
