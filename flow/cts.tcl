@@ -36,32 +36,35 @@ set max_skew 30
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
 
-# Each macro pin gets a buffer of its own beside it, a sibling of the leaf buffer that clocks
-# the nearest register on its gate. A macro pin on a leaf net took over 100 ps of slew there.
+# Each macro pin gets a buffer of its own, a sibling of the leaf buffer nearest the pin among those
+# that clock the macro's registers, and placed beside that leaf buffer. It then joins the tree where
+# the leaf buffers do and drives the wire to the pin alone. A macro pin on a leaf net took over
+# 100 ps of slew, and a buffer at the pin on a far upper net took 56 ps of slew and 50 ps of latency.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set index 0
 foreach entry $macro_clocks {
   lassign $entry macro_pin register_pins
-  set pin_box [$macro_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest "NULL"
+  lassign [box_center [$macro_pin getBBox]] pin_x pin_y
+  set leaf_buffer "NULL"
   set nearest_distance 1e18
   foreach register_pin $register_pins {
-    set box [[$register_pin getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $register_pin
-      set nearest_distance $distance
+    foreach iterm [[$register_pin getNet] getITerms] {
+      if {![$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [box_center [[$iterm getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set leaf_buffer [$iterm getInst]
+        set nearest_distance $distance
+      }
     }
   }
-  set leaf_buffer "NULL"
-  foreach iterm [[$nearest getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
+  if {$leaf_buffer eq "NULL"} {
+    error "no leaf buffer clocks the registers of [[$macro_pin getInst] getName]"
   }
   set parent [[$leaf_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
@@ -70,10 +73,11 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $macro_pin connect $net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s from %s, beside %s" [[$macro_pin getInst] getName] \
-    [[$macro_pin getMTerm] getName] [$buffer getName] [$parent getName] [[$nearest getInst] getName]]
+  puts [format "%s/%s on %s from %s, beside %s, %.1f um from the pin" [[$macro_pin getInst] getName] \
+    [[$macro_pin getMTerm] getName] [$buffer getName] [$parent getName] [$leaf_buffer getName] \
+    [expr {$nearest_distance / 1000.0}]]
   incr index
 }
 detailed_placement

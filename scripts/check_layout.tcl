@@ -352,9 +352,10 @@ if {[section layers] && $routed} {
 
 # SCAN CHAINS
 # Where a scan input feeds several flops, the chain goes on through the one whose output reaches
-# further, and a flop that hangs off the chain counts as on no chain.
+# further, and a flop that hangs off the chain counts as on no chain. Timing repair can put a clock
+# inverter (CKINV) between two flops of a chain.
 proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB)} $master]
+  return [regexp {^(BUF|INV|HB|CKINV)} $master]
 }
 proc scan_successors {net} {
   set next {}
