@@ -528,7 +528,7 @@ if {[section scan]} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     set spread [expr {double($longest - $shortest) / $longest}]
-    set message [format "%d chains of %s flops (spread %.2f%%), as reported" $scan_chains \
+    set message [format "%d chains of %s flops (spread %.2f%%)" $scan_chains \
       [join $lengths " "] [expr {100 * $spread}]]
     if {$spread > $scan_balance} {
       fail $message
