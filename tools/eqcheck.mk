@@ -55,3 +55,41 @@ synth-equiv: $$(EQ_NETLIST) $(NETLIST)
 
 clean::
 	rm -rf $(EQ_DIR)
+
+# FINAL NETLIST AGAINST THE SYNTHESIZED ONE
+# Each placement copy and its original are mapped onto the synthesized register by a hint line
+# made from the cloning report. eqcheck gives no answer here (see README.rst), so CI runs the
+# open-tool check in its place and this target stands for the record.
+FINAL_EQ_DIR = $(BUILD)/final-equiv
+CLONE_REPORT = $(LAYOUT_DIR)/clone_report.txt
+
+.PHONY: final-equiv
+
+final-equiv: $(NETLIST) $(FINAL_NETLIST)
+	rm -rf $(FINAL_EQ_DIR)
+	mkdir -p $(FINAL_EQ_DIR)/in
+	python3 tools/eq_strip_ports.py $(NETLIST) $(FINAL_EQ_DIR)/in/synth.v scan_out
+	python3 tools/eq_strip_ports.py $(FINAL_NETLIST) $(FINAL_EQ_DIR)/in/net.v scan_out
+	python3 tools/eq_clone_hints.py $(FINAL_EQ_DIR)/in/synth.v $(FINAL_EQ_DIR)/in/net.v $(CLONE_REPORT) \
+		$(FINAL_EQ_DIR)/in/hints.lec
+	printf '%s\n' \
+		"input_paths: ['in/synth.v', 'in/net.v']" \
+		"verilog_design1_top: 'driftwood_sic'" \
+		"verilog_design2_top: 'driftwood_sic'" \
+		"liberty_files: [$(EQ_LIST)]" \
+		"mode: replace" \
+		"clock: ['clk', 'clk_reg']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"reset: {rst_n: 0, rst_reg_n: 0}" \
+		"reset_cycles: 20" \
+		"hints: ['in/hints.lec']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: $(EQ_WALL_S)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(FINAL_EQ_DIR)/job.yaml
+	cd $$(realpath $(FINAL_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
+
+clean::
+	rm -rf $(FINAL_EQ_DIR)
