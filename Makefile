@@ -41,6 +41,17 @@ $(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
 	DEF=$(FINAL_DEF) PNG=$@ PICTURE_WIDTH=1000 $(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
 
+# The placement coloured by unit, with the macros and the pins, as the specification shows it
+# (doc/floorplan.png is a copy of this file). klayout draws it, because the viewer's headless picture
+# showed no highlight groups and left out cells smaller than a pixel.
+.PHONY: floorplan-picture
+
+floorplan-picture: $(LAYOUT_DIR)/floorplan.png
+
+$(LAYOUT_DIR)/floorplan.png: $(FINAL_DEF) scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py $(FINAL_DEF) $@ $(MACRO_MASTERS) > $(LAYOUT_DIR)/logs/floorplan_picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/logs/floorplan_picture.log; exit 1; }
+
 # GDS
 # The kit's cell layouts are merged into the filled layout. The merge reruns when the layout or the
 # script changes content.
