@@ -645,6 +645,12 @@ in ``req_lane``, and a lane takes the answer whose ``rsp_lane`` is its own.
 Floorplan
 ---------
 
+.. figure:: floorplan.png
+   :width: 100%
+
+   Placement of the signed-off layout (``runs/signoff-04.rst``), coloured by
+   unit, drawn by ``make floorplan-picture``.
+
 The block is a 4:1 rectangle between the transmit front end (north) and the
 receive front end (south). The die is the core, with no margin, so the rows
 fix the height. ``flow/settings.tcl`` derives the outline from the netlist:

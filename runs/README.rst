@@ -122,3 +122,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +23.9 SS, +6.9 FF
      - 0
      - 0
+   * - `signoff-04 <signoff-04.rst>`_
+     - whole sign-off, SIGNOFF PASS, full scan
+     - 3
+     - 95,847
+     - 14,216
+     - +13.2 (sign-off)
+     - 0
+     - +22.6 SS, +5.8 FF
+     - 0
+     - 0

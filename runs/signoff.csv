@@ -2,16 +2,16 @@ name,figure,value
 driftwood_sic,bench_adapt_cycles,141
 driftwood_sic,bench_latency_cycles,1777
 driftwood_sic,bench_out_interval_cycles,12
-driftwood_sic,cell_area_um2,14106.3
+driftwood_sic,cell_area_um2,14215.8
 driftwood_sic,core_area_um2,26753.8
 driftwood_sic,die_area_um2,26753.8
 driftwood_sic,excepted_endpoints,244
 driftwood_sic,exceptions,11
-driftwood_sic,hold_slack_ns,0.006937
+driftwood_sic,hold_slack_ns,0.005756
 driftwood_sic,max_delays_ns,0.678
 driftwood_sic,period_ns,0.678
-driftwood_sic,power_mw,48.221
-driftwood_sic,setup_slack_ns,0.007002
+driftwood_sic,power_mw,48.8021
+driftwood_sic,setup_slack_ns,0.013165
 driftwood_sic,synth_cells,87599
 driftwood_sic,timed_endpoints,61232
-driftwood_sic,wire_length_um,546385
+driftwood_sic,wire_length_um,544555

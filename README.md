@@ -10,45 +10,51 @@ taps each), adapted by order-2 decorrelated affine projection through a
 shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
 122.88 Msps stream. The block has three lanes and 12 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Floorplan](doc/floorplan.png)
 
-The picture is the routed and filled layout, 327.02 um by 81.81 um, drawn by
-`make picture` (`flow/picture.tcl`) from `build/layout/final.def`.
+The floorplan of the signed-off layout, 327.02 um by 81.81 um: placed cells
+coloured by unit, the 12 SRAM macros in dark grey and the signal pins as
+black ticks on the west, north and south edges, with routing and supplies
+left out. `make floorplan-picture` (`scripts/floorplan_picture.py`) draws it
+from `build/layout/final.def`; the routed layout is in `doc/layout.png`
+(`make picture`).
 
 The block is **signed off**: the whole `signoff run` of the routed, filled
-layout ended in `SIGNOFF PASS` with 28 checks passed, among them setup and
+layout ended in `SIGNOFF PASS` with 27 checks passed, among them setup and
 hold in both modes at SS, TT and FF, DRC, LVS, static IR drop, power, the
-bench, coverage, mutants and gate-level simulation (`runs/signoff-03.rst`).
-The project's own checks pass on the same layout. The figures below come
-from that run and from `make own-checks` on its layout, at commit f494550.
+bench, coverage, mutants and gate-level simulation (`runs/signoff-04.rst`).
+The project's own checks pass on the same layout, with the items listed
+under Status open. The figures below come from that run and from
+`make own-checks` on its layout, at commit 0574bf8.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, sign-off bench check |
-| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload` |
-| Adaptation step | at most 192 cycles | 141 | bench `workload` |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | sign-off bench and gatesim |
-| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +7.0, +187.6, +230.9 ps | `runs/signoff-03.rst` |
-| Hold, both modes | slack >= 0 at SS, TT, FF | +23.9, +10.6, +6.9 ps | `runs/signoff-03.rst` |
-| Clock skew, `clk` | 30 ps aimed | 22.0 ps SS, 18.5 ps FF (insertion 273 to 295 ps at SS) | `make own-checks` |
-| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) | `runs/signoff-03.rst` |
-| Power, TT workload | | 48.2 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/signoff-03.rst` |
-| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows) | `runs/signoff-03.rst` |
-| SLVT share | at most 25% of cells | 0.5% | `make own-checks` |
-| Utilization | 63% | 61.4% routed | `runs/signoff-03.rst` |
-| Stage balance | within 50 ps in every lane | 11.1 ps at most | `make own-checks` |
-| Scan | 8 chains within 5% | 8 chains of 1,810 to 1,811 flops, each shifts its pattern | `make scan-shift` |
-| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants check |
-| Placed cells | about 88,000 | 94,880 routed (87,599 synthesized) | `runs/signoff-03.rst` |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, `runs/signoff-04.rst` |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, `runs/signoff-04.rst` |
+| Adaptation step | at most 192 cycles | 141 | bench `workload`, `runs/signoff-04.rst` |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | `runs/signoff-04.rst` (bench, gatesim) |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +13.2, +171.9, +217.1 ps | `runs/signoff-04.rst` |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +22.6, +9.7, +5.8 ps | `runs/signoff-04.rst` |
+| Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF (insertion 294 to 327 ps at SS) | `make own-checks`, `runs/signoff-04.rst` |
+| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) | `runs/signoff-04.rst` |
+| Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/signoff-04.rst` |
+| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows) | `runs/signoff-04.rst` |
+| SLVT share | at most 25% of cells | 0.1% | `make own-checks`, `runs/signoff-04.rst` |
+| Utilization | 63% | 61.8% routed | `runs/signoff-04.rst` |
+| Stage balance | within 50 ps in every lane | 8.6 ps at most | `make own-checks`, `runs/signoff-04.rst` |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,863 to 1,864 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | `make scan-shift`, `runs/signoff-04.rst` |
+| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | `runs/signoff-04.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `runs/signoff-04.rst` |
+| Die area | at most 26,760 um2 | 26,754 um2 (327.02 x 81.81 um) | `runs/signoff-04.rst` |
+| Placed cells | about 88,000 | 95,847 routed (87,599 synthesized) | `runs/signoff-04.rst` |
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`), layout picture |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), floorplan and layout pictures |
 | `rtl/` | synthesizable SystemVerilog, one module per file; `rtl/macro/` holds the simulation models of the SRAM macros |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tb/` | self-checking top-level testbench |
@@ -73,7 +79,7 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's self-test and case check, `signoff run --only
 lock,design,bench,coverage` and the mutants, the four-state reset
-simulation, the lane-count sweep, synthesis, the layout through detailed
+simulation, the lane-count sweep, the random-start reset run, synthesis, the layout through detailed
 routing, the ECO and fill stages with the scan shift simulation, the route
 check and the project's own layout checks, `signoff run --early` on the
 placed layout, the placed layout check, the equivalence proofs of the
@@ -102,30 +108,34 @@ commit message.
 
 Open:
 
-* Setup at SS has 7 ps of slack and the static drop 0.09% of margin. The
-  drop is fed over the block's M9 pin shapes and counts the SRAMs at the
-  power that the configuration gives them, so the chip's bump plan and the
-  real SRAM figures decide the last word.
+* Setup at SS has 13.2 ps of slack, hold at FF 5.8 ps, and the static drop
+  0.09% of margin. The drop is fed over the block's M9 pin shapes and counts
+  the SRAMs at the power that the configuration gives them, so the chip's
+  bump plan and the real SRAM figures decide the last word.
+* The skew of `clk` at SS is 32.7 ps against the 30 ps aimed at, because the
+  gated branches of lane 0 and `u_afb_tx` start 15 to 18 ps after the
+  others (`runs/signoff-04.rst`, `signoff/pending`).
 * The equivalence checker proves the synthesized netlist equal to the RTL,
-  but ends without an answer on the final netlist of the routed layout
-  (`tools/README.rst`). The final netlist is proved equal to the synthesized
+  but ends without an answer on the final netlist of the routed layout, also
+  with each register copy mapped onto its original (`tools/README.rst`,
+  `signoff/pending`). The final netlist is proved equal to the synthesized
   one by open tools instead (`make layout-equiv`), with registers paired by
   name, which holds from an all-zero start rather than from every power-up
   state.
 * The DRC check ran on 60 of the die's 297 windows of 10 um, drawn by the
   sign-off command.
-* The sign-off RTL comparison rests 1,700 of 45,645 compare points, all in
+* The sign-off RTL comparison rests 1,705 of 45,645 compare points, all in
   the lanes' partial-product registers, on 20,000 random cycles rather than
   a proof.
 * Four mutants survive the sign-off mutant check; `runs/bench-02.rst` reads
   each. None can be seen at the ports, and the sign-off testbench may not
-  reach inside the block.
+  reach inside the block. Of those, mutant 18 (a clock gate's test enable
+  held at 1) is caught by the random-start reset run, which checks every
+  gated clock.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
 * From a random start, the reset clear leaves address 255 of each filterbank
   ring as it was, because the filterbank gates close before the last write
   of the sweep (`runs/bench-02.rst`). Every start clears the rings again, so
   no port shows it; it is listed in `signoff/pending`.
-* Of those, mutant 18 (a clock gate's test enable held at 1) is caught by
-  the random-start reset run, which checks every gated clock.
 * With three lanes the block has 12 SRAM macros, not the 14 of the four-lane
   plan (specification, section Size).
