@@ -65,7 +65,7 @@ CLONE_REPORT = $(LAYOUT_DIR)/clone_report.txt
 
 .PHONY: final-equiv
 
-final-equiv: $(NETLIST) $(FINAL_NETLIST)
+final-equiv: $$(NETLIST) $$(FINAL_NETLIST)
 	rm -rf $(FINAL_EQ_DIR)
 	mkdir -p $(FINAL_EQ_DIR)/in
 	python3 tools/eq_strip_ports.py $(NETLIST) $(FINAL_EQ_DIR)/in/synth.v scan_out
