@@ -132,3 +132,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +22.6 SS, +5.8 FF
      - 0
      - 0
+   * - `release-1.0 <release-1.0.rst>`_
+     - release run from a clean checkout, SIGNOFF PASS twice
+     - 3
+     - 95,847
+     - 14,216
+     - +13.2 (sign-off)
+     - 0
+     - +22.6 SS, +5.8 FF
+     - 0
+     - 0

@@ -19,36 +19,39 @@ left out. `make floorplan-picture` (`scripts/floorplan_picture.py`) draws it
 from `build/layout/final.def`; the routed layout is in `doc/layout.png`
 (`make picture`).
 
-The block is **signed off**: the whole `signoff run` of the routed, filled
-layout ended in `SIGNOFF PASS` with 27 checks passed, among them setup and
-hold in both modes at SS, TT and FF, DRC, LVS, static IR drop, power, the
-bench, coverage, mutants and gate-level simulation (`runs/signoff-04.rst`).
-The project's own checks pass on the same layout, with the items listed
-under Status open. The figures below come from that run and from
-`make own-checks` on its layout, at commit 0574bf8.
+**Release 1.0** is the layout of commit 93cd59a. From a clean checkout with
+an empty build folder, `make signoff` and `signoff run
+signoff/driftwood_sic.toml --release` both ended in `SIGNOFF PASS` with 29
+checks passed, among them setup and hold in both modes at SS, TT and FF,
+DRC, LVS, static IR drop, power, the bench, coverage, mutants, gate-level
+simulation and the record of `runs/signoff.csv`, and `make views` wrote the
+hand-off views (`runs/release-1.0.rst`). The figures below come from that
+run. The project's own checks pass on the same layout, with the items under
+Status open, and `doc/integration.rst` gives the chip team what it needs
+to place the block.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, `runs/signoff-04.rst` |
-| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, `runs/signoff-04.rst` |
-| Adaptation step | at most 192 cycles | 141 | bench `workload`, `runs/signoff-04.rst` |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | `runs/signoff-04.rst` (bench, gatesim) |
-| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +13.2, +171.9, +217.1 ps | `runs/signoff-04.rst` |
-| Hold, both modes | slack >= 0 at SS, TT, FF | +22.6, +9.7, +5.8 ps | `runs/signoff-04.rst` |
-| Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF (insertion 294 to 327 ps at SS) | `make own-checks`, `runs/signoff-04.rst` |
-| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) | `runs/signoff-04.rst` |
-| Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/signoff-04.rst` |
-| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows) | `runs/signoff-04.rst` |
-| SLVT share | at most 25% of cells | 0.1% | `make own-checks`, `runs/signoff-04.rst` |
-| Utilization | 63% | 61.8% routed | `runs/signoff-04.rst` |
-| Stage balance | within 50 ps in every lane | 8.6 ps at most | `make own-checks`, `runs/signoff-04.rst` |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,863 to 1,864 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | `make scan-shift`, `runs/signoff-04.rst` |
-| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | `runs/signoff-04.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `runs/signoff-04.rst` |
-| Die area | at most 26,760 um2 | 26,754 um2 (327.02 x 81.81 um) | `runs/signoff-04.rst` |
-| Placed cells | about 88,000 | 95,847 routed (87,599 synthesized) | `runs/signoff-04.rst` |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, `runs/release-1.0.rst` |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, `runs/release-1.0.rst` |
+| Adaptation step | at most 192 cycles | 141 | bench `workload`, `runs/release-1.0.rst` |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | `runs/release-1.0.rst` (bench, gatesim) |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +13.2, +171.9, +217.1 ps | `runs/release-1.0.rst` |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +22.6, +9.7, +5.8 ps | `runs/release-1.0.rst` |
+| Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF (insertion 294 to 327 ps at SS) | own checks in `runs/release-1.0.rst` |
+| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) | `runs/release-1.0.rst` |
+| Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/release-1.0.rst` |
+| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows) | `runs/release-1.0.rst` |
+| SLVT share | at most 25% of cells | 0.1% | own checks in `runs/release-1.0.rst` |
+| Utilization | 63% | 61.8% routed | `runs/release-1.0.rst` |
+| Stage balance | within 50 ps in every lane | 8.6 ps at most | own checks in `runs/release-1.0.rst` |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,863 to 1,864 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | scan shift in `runs/release-1.0.rst` |
+| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | `runs/release-1.0.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `runs/release-1.0.rst` |
+| Die area | at most 26,760 um2 | 26,754 um2 (327.02 x 81.81 um) | `runs/release-1.0.rst` |
+| Placed cells | about 88,000 | 95,847 routed (87,599 synthesized) | `runs/release-1.0.rst` |
 
 ## Layout of the repository
 
@@ -106,7 +109,18 @@ commit message.
 
 ## Status
 
-Open:
+Closed for release 1.0:
+
+* Full scan: every flop but the six of the reset synchronizers is on one of
+  the 8 chains, the 426 register copies included, and the floorplan check
+  fails on any flop off a chain (`runs/signoff-04.rst`).
+* The locked limits, the die area goal among them, pass the lock check.
+* Each reset case names the run that covers it (`doc/interface.rst`,
+  `doc/design_review.rst`), with a random-start reset run (`runs/bench-02.rst`).
+* The hand-off views and the integration notes (`doc/integration.rst`).
+
+The sign-off command's release bars left no item open. Open in the
+project's own list (`signoff/pending`) and otherwise:
 
 * Setup at SS has 13.2 ps of slack, hold at FF 5.8 ps, and the static drop
   0.09% of margin. The drop is fed over the block's M9 pin shapes and counts
