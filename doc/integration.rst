@@ -1,0 +1,806 @@
+Driftwood-SIC integration notes
+===============================
+
+Driftwood-SIC (``driftwood_sic``) is the subband self-interference canceller
+of one receive path. It is a flat ASAP7 hard macro of 327.024 by 81.81 um
+with three lanes and 12 SRAM macros, and it runs on ``clk`` at
+1,474.56 MHz. The transmit reference enters on the north edge. The receive
+stream enters and the cleaned stream leaves on the south edge. Clocks,
+resets, the register port and scan are on the west edge. The front-end chip
+places eight instances, one per receive path, and closes the chip around
+them from the hand-off views alone. These notes are for the engineer who
+places and connects them.
+
+Every figure below names the run that made it. Except where route-01 is
+named, they all come from the released layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Label
+     - Run
+   * - release-1.0
+     - ``make signoff`` from a clean checkout of commit 93cd59a, which built
+       the layout and ended its whole sign-off run in ``SIGNOFF PASS``, and
+       the sign-off's release run on the same layout, which also ended in
+       ``SIGNOFF PASS``
+   * - release-1.0 own checks
+     - ``make own-checks`` and the scan shift simulation on that layout
+   * - release-1.0 views
+     - ``make views`` on that layout
+   * - release-1.0 layout
+     - read from that layout's abstract, ``final.def`` or GDS
+
+Each figure is given once, in the table where it stands, so a later run
+edits one place.
+
+Hand-off views
+--------------
+
+``make views`` writes the views to ``build/views/`` from two files of the
+layout: the database of the filled layout (``build/layout/7_final.odb``,
+after routing, the ECO and the fill stage) and its merged GDS
+(``build/layout/driftwood_sic.gds``). Each view is checked as it is written,
+for its form and against the database's port list. A view that fails its
+check is deleted, so the next ``make views`` writes it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 26 26
+
+   * - File
+     - Content
+     - Checked when written
+     - Checked elsewhere
+   * - ``driftwood_sic.gds``
+     - the layout, with the kit's cell layouts merged in and the SRAMs as
+       black boxes
+     - a GDSII header
+     - release-1.0 DRC on 60 of the die's 297 windows of 10 um, and LVS by
+       tracing the metal to the cells' pins (no device extraction, nothing
+       inside the SRAMs)
+   * - ``driftwood_sic.lef``
+     - abstract: outline, 201 pins, obstructions
+     - macro name and size, pins equal to the database's ports, obstructions
+       on M1 to M9
+     - none, and no chip router has read it
+   * - ``driftwood_sic.v``
+     - netlist without supplies, taps, fillers and decaps
+     - one module, ports equal to the database's, no physical cells
+     - release-1.0 proved the layout's netlist equal to the synthesized one
+       with ``scan_en`` at 0 (``scan_out`` not compared) and ran the 7
+       bench tests on it at gate level
+   * - ``driftwood_sic_pg.v``
+     - netlist with ``VDD`` and ``VSS`` and the physical cells
+     - ports, and every instance on both supplies
+     - none
+   * - ``driftwood_sic.sdc``
+     - functional constraints that stand alone, with each port delay on a
+       named register clock pin
+     - both clocks, port delays, no call of the sign-off's port-delay
+       procedure, and, read back alone, the same worst slacks as the
+       functional constraints at SS and FF
+     - none
+   * - ``driftwood_sic.spef``
+     - parasitics from the flow's extraction with the kit's rules
+     - header, design name, nets
+     - none
+   * - ``driftwood_sic_ss.lib``, ``driftwood_sic_ff.lib``
+     - timing models of the functional mode, each written in a session with
+       its corner alone and with no driving cells in the constraints
+     - pin and supply pin names, and ``clk`` to ``rxout_tvalid`` faster at
+       FF than at SS
+     - none
+
+The folder also holds the port list, the written slacks and the check
+results (``ports.txt``, ``slack.txt``, ``corners.txt``, ``sdc_check.txt``),
+the constraints the models were written with (``model.sdc``) and the logs.
+
+The timing views come from the flow's extraction and timer, not from the
+sign-off's, and the two differ by a few picoseconds (Port budgets, table of
+worst slacks).
+
+What no run has checked:
+
+* No chip tool has read any view. No check compares the models' boundary
+  timing with a flat timing of the block in a chip.
+* There is no TT model and no model or written constraint of the shift mode.
+* The models carry no power. The block's power is given under Power.
+* DRC covered 60 of 297 windows. LVS traced metal to pins, and the SRAMs are
+  black boxes in it.
+* The kit has no antenna rules, so antenna was not checked, also not at the
+  block's pins.
+
+Abstract
+--------
+
+The abstract is ``CLASS BLOCK`` with its origin at the south-west corner and
+no ``SYMMETRY`` statement. It has 201 pins: 125 signal inputs, 74 signal
+outputs, ``VDD`` and ``VSS`` (release-1.0 views). The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Shape, along the edge by depth
+     - Pitch
+     - Centres along the edge (release-1.0 layout)
+   * - west
+     - ``clk``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 40.908 um
+   * - west
+     - ``clk_reg``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 33.180 um
+   * - west
+     - ``rst_n``, ``rst_reg_n``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 60.108 and 3.612 um
+   * - west
+     - ``scan_en``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 42.684 um
+   * - west
+     - ``scan_in[7:0]``
+     - M4
+     - 0.024 by 0.084 um
+     - 0.528 um
+     - y = 75.948 to 79.644 um
+   * - west
+     - ``scan_out[7:0]``
+     - M4
+     - 0.024 by 0.084 um
+     - 0.528 um and more
+     - y = 17.868 to 22.620 um
+   * - west
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - M4
+     - 0.024 by 0.084 um
+     - 0.528 um and more
+     - y = 2.028 to 71.724 um, among the pins above
+   * - north
+     - ``txref_tdata``, ``txref_tvalid``
+     - M7
+     - 0.032 by 0.069 um
+     - 0.512 um
+     - x = 61.456 to 77.840 um
+   * - south
+     - ``rxin_tdata``, ``rxin_tvalid``
+     - M7
+     - 0.032 by 0.069 um
+     - 0.512 um
+     - x = 69.648 to 86.032 um
+   * - south
+     - ``rxout_tdata``, ``rxout_tvalid``
+     - M7
+     - 0.032 by 0.069 um
+     - 0.512 um
+     - x = 195.600 to 228.368 um, ``rxout_tvalid`` at 210.960 um
+
+Bits are not in numeric order along any edge. The ``txref`` and ``rxin``
+buses run in the order of their names as text (``[0]``, ``[10]`` to
+``[19]``, ``[1]``, ``[20]`` and so on), ``rxout_tdata`` in the order the pin
+placer chose, and the west pins interleave their groups. Every position must
+be taken from the abstract.
+
+The M4 pin centres lie 0.012 um above a multiple of the M4 pitch (0.048 um)
+counted from the south edge, and the M7 pin centres 0.016 um past a multiple
+of the M7 pitch (0.064 um) counted from the west edge (release-1.0 layout).
+The chip must place the block so that these land on its own tracks. In
+route-01 SRAM pins 2 to 38 nm off the M4 tracks had no access point.
+
+Every signal input enters one buffer (BUFx2 to BUFx4), ``clk`` and
+``clk_reg`` each enter a BUFx16f, and every output leaves from a BUFx2. The
+abstract marks ``clk`` and ``clk_reg`` as signal pins, while the models mark
+them as clocks.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M2 to M7 and the supply mesh uses M8 and M9. Release-1.0 found no
+signal net above M7 and no supply above M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - Signal wire (release-1.0)
+   * - M1
+     - cell pins, supply rails
+     - 0
+   * - M2
+     - signals, supply rails
+     - 88,795 um
+   * - M3
+     - signals
+     - 142,052 um
+   * - M4
+     - signals, west pins, SRAM pins
+     - 153,410 um
+   * - M5
+     - signals, supply straps
+     - 45,599 um
+   * - M6
+     - signals, supply straps
+     - 102,518 um
+   * - M7
+     - signals, north and south pins
+     - 12,180 um
+   * - M8, M9
+     - supply mesh and supply pins only
+     - 0
+   * - Pad
+     - not used
+     - 0
+
+Over the block the chip may route as follows:
+
+* On M1 to M7, nothing. The abstract's obstructions on these layers follow
+  the block's own shapes and leave gaps (on M7 they cover no more than
+  3,742 of 26,754 um2, release-1.0 views). A chip router would route
+  through the gaps, so the chip must put a routing blockage on M1 to M7 over
+  the whole outline.
+* On M8 and M9 the abstract obstructs the supply straps and, on M8, the pads
+  of the via stacks under each M9 strap where it crosses an M6 strap
+  (release-1.0 views). Chip wires between them are possible. The block was
+  extracted and signed off with nothing above M7 but its own straps, so such
+  wires add coupling that no run has counted. We have not tried it.
+* The Pad layer is free, and it is where the chip's supply can reach the M9
+  pins (Power).
+
+Edges
+~~~~~
+
+The die is the core, with no margin, so rails, straps and cells reach the
+edges. The layout also reaches past the outline at the north and south
+edges (release-1.0 layout). Drawn shapes reach up to 23 nm past both edges:
+the M5 straps with their via stacks, the gate cuts of the edge cells and the
+M1 rails, which are centred on the edges. The M9 pins reach 9 nm past both
+edges, as the abstract shows them. The GDS merge reports 327.02 by
+81.88 um, which also counts a cell label 45 nm below the south edge. The
+chip must keep its own shapes clear of the layout, not of the outline. No
+run has checked the block next to any other layout.
+
+Power
+-----
+
+Supply enters only through the M8 and M9 pins (release-1.0 own checks,
+floorplan). Inside, M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and
+a column of V6 bars at every crossing of M6 and M9 bring it to the cells,
+and the SRAMs take it from their M4 pins through M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Shapes
+     - Width
+     - Position of the lower edge
+     - Extent
+   * - ``VSS``
+     - M9
+     - 33
+     - 1.6 um
+     - x = 1.2 + 10k um, k = 0 to 32
+     - y = -0.009 to 81.819 um
+   * - ``VDD``
+     - M9
+     - 33
+     - 1.6 um
+     - x = 4.8 + 10k um, k = 0 to 32
+     - y = -0.009 to 81.819 um
+   * - ``VSS``
+     - M8
+     - 5
+     - 1.6 um
+     - y = 1.2, 20.4, 39.6, 58.8 and 78.0 um
+     - x = 0 to 327.024 um
+   * - ``VDD``
+     - M8
+     - 4
+     - 1.6 um
+     - y = 4.8, 24.0, 43.2 and 62.4 um
+     - x = 0 to 327.024 um
+
+The positions are those of the release-1.0 layout. The chip's straps must
+land on them as follows:
+
+* Every M9 shape of both nets must be fed. The static drop below was
+  computed with all 33 shapes of each net held at the supply along their
+  whole length, so the nearer the chip comes to that, the less it adds. The
+  supply can come down from the Pad layer through V9 along each strap, or
+  the straps can be carried on past the north and south edges.
+* Over the block the chip's M9 can only be these straps, with the same net,
+  position and width. Any other M9 across the outline meets a strap of the
+  other net.
+* The M8 straps reach the west and east edges and may be continued there at
+  the same y. A feed over M8 alone has not been analysed.
+
+The block's static drop and the chip's grid drop at the M9 pins add, and
+the sum must stay within 3% on each rail. The table gives the share left
+to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, ``VDD``, ideal supply at the M9 pins
+     - 2.91% (20.4 mV), worst at the taps macro of ``u_sfb``, so 0.09% is
+       left to the chip
+     - release-1.0
+   * - Static drop, ``VSS``, ideal supply at the M9 pins
+     - 2.85% (19.9 mV), worst at the history macro of lane 1, so 0.15% is
+       left to the chip
+     - release-1.0
+   * - Power, TT, bench test ``workload``
+     - 48.8 mW
+     - release-1.0
+   * - of which SRAM macros
+     - 26.9 mW
+     - release-1.0
+   * - of which leakage
+     - 1.6 mW
+     - release-1.0
+
+The drop is static. No dynamic drop or electromigration check has been
+run. The activity comes from a simulation without cell delays, so glitch
+power is left out. The SRAM power is what the kit's Liberty and the
+configuration's figure for each macro state, so the power and the drop are
+estimates (SRAM macros). Leakage was reported at TT only. Each instance
+was analysed alone, so current that a neighbour draws through a shared
+chip strap counts against the chip's share.
+
+Clocks and resets
+-----------------
+
+``clk`` (678 ps) enters at mid-height on the west edge. Each lane and each
+filterbank has its own clock gate, and the SRAMs hang on the register tree.
+``clk_reg`` (10 ns) is asynchronous to ``clk`` and clocks only the port half
+of ``u_regport`` at the west edge. Every crossing between the two goes
+through a two-flop synchronizer or is qualified by one, and is bounded to
+678 ps inside the block. In shift both clocks run at 10 ns (Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk`` insertion, port to the 14,846 register and macro clock pins,
+       derates off
+     - 294.3 to 326.9 ps (skew 32.7 ps, over the 30 ps aim)
+     - 180.3 to 202.7 ps (skew 22.3 ps)
+     - release-1.0 own checks
+   * - ``clk_reg`` insertion, 91 clock pins, derates off
+     - 86.0 to 90.3 ps
+     - 49.8 to 52.2 ps
+     - release-1.0 own checks
+   * - ``clk``, mean arrival at the registers, which the port budgets count
+       from
+     - 299.9 ps
+     - 185.6 ps
+     - release-1.0
+   * - ``clk_reg``, mean arrival at the registers
+     - 86.7 ps
+     - 50.3 ps
+     - release-1.0
+   * - ``clk``, model's shortest and longest clock tree path, rising, 0 ps
+       transition at the pin
+     - 262.9 and 311.3 ps
+     - 165.2 and 195.3 ps
+     - release-1.0 views
+   * - ``clk_reg``, the same
+     - 62.7 and 69.8 ps
+     - 39.1 and 43.1 ps
+     - release-1.0 views
+   * - ``clk``, model's minimum period
+     - 669.6 ps
+     - 394.4 ps
+     - release-1.0 views
+
+The skew of ``clk`` at SS is over the 30 ps that the design specification
+aims at (section Clocking). It is open, listed as ``clock_skew`` among the
+sign-off's pending items, while setup and hold are met at every corner with
+the tree as built (release-1.0).
+
+Each model holds the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables on ``clk`` and ``clk_reg``, indexed by the
+clock transition at the pin. Every port's setup, hold and clock-to-output
+arc is measured from the clock pin, so the insertion is inside those arcs.
+The model's values are the timer's, with the functional derates and without
+a driving cell, and so differ from the clock tree report. The minimum period
+at SS is 678 ps less the flow's worst internal setup slack.
+
+The chip's tree must therefore balance the block's registers against its
+own, not the block's clock pin. It must drive ``clk`` earlier by the model's
+insertion, as a tree builder does that reads the insertion of macros from
+Liberty. If the pin were balanced like a register, the block's registers would
+switch about one insertion later than the chip's, and the chip's data would
+have to hold as long as the hold figures of the stream inputs in the models
+(Port budgets). The same holds for ``clk_reg``.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through the block's own
+synchronizer after two clock edges, so the chip can drive it from any source
+without a synchronizer of its own. Inside, the path from each reset pin to
+its synchronizer is bounded to 678 ps and has no hold check. The models show
+that bound as setup arcs against ``clk`` (and ``clk_reg`` for
+``rst_reg_n``), and a chip whose reset source is asynchronous to those
+clocks should not time them as a synchronous path. The minimum lengths count
+clock edges, so the clocks must run while a reset is held. Minimums and
+effects are those of the interface specification, section Resets, and the
+design specification, section Clear, reset and clock gating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Effect of releasing it alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - The compute side runs a clear sweep of 256 cycles and goes idle with
+       STATUS.init_done set. CTRL, STEP, REGULARIZATION, the lane words and
+       STATUS are back at their reset values, so the host writes them again
+       before it sets CTRL.run. The filter taps keep their contents. Stream
+       beats are ignored until a new start. A register access that waited
+       through the reset and the sweep is then performed.
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - The register port and the compute half of its handshake start afresh.
+       Compute registers, taps and stream traffic are untouched. A write in
+       flight when the reset asserted may or may not have landed, so the
+       host reads it back.
+
+An access in the first ``clk_reg`` cycle after either reset ends is
+performed normally.
+
+Port budgets
+------------
+
+The block was closed to these budgets (``constraints/func.sdc``). Port
+delays count from the mean arrival of the port's clock at the block's
+registers. The written ``driftwood_sic.sdc`` names one register clock pin
+of each clock as the reference instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``txref_tvalid``, ``txref_tdata``
+     - ``clk``
+     - 305 and 0 ps
+     -
+   * - ``rxin_tvalid``, ``rxin_tdata``
+     - ``clk``
+     - 270 and 0 ps
+     -
+   * - ``rxout_tvalid``, ``rxout_tdata``
+     - ``clk``
+     -
+     - 305 and 0 ps
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 305 and 0 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - 4,500 and 0 ps
+     -
+   * - ``scan_in``
+     - ``clk_reg``
+     - 4,500 and 0 ps
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     -
+     - 4,500 and 0 ps
+   * - ``rst_n``, ``rst_reg_n``
+     - none
+     - 678 ps from the pin, no hold
+     -
+   * - ``scan_en``
+     - none
+     - held at 0
+     -
+
+In the shift mode (``constraints/shift.sdc``) both clocks run at 10 ns,
+``scan_en`` is held at 1, and every port has 4,500 and 0 ps against its
+clock. In both modes every input is driven by a BUFx2_ASAP7_75t_R and every
+output is loaded with 4 fF. The clocks carry 20 ps of setup and 8 ps of hold
+uncertainty on ``clk`` and 300 and 8 ps on ``clk_reg``. Delays are derated
+by 5% early and late, and the SRAMs by 10%.
+
+At the boundary the chip must meet the following:
+
+* ``txref`` data reaches the pin at most 305 ps, and ``rxin`` data at most
+  270 ps, after the ``clk`` edge at the block's registers, and changes no
+  earlier than that edge.
+* From a ``rxout`` pin to the chip's capturing register, wire, logic and
+  setup take at most 305 ps of the next edge, and at least 0 ps.
+* The register port has 4.5 ns each way in the 10 ns ``clk_reg`` period, and
+  its inputs may change no earlier than the ``clk_reg`` edge at the block's
+  registers. The block's worst hold sits on these inputs (table below), so
+  the 0 ps minimum is a real requirement.
+* Inputs are driven about as fast as a BUFx2 at the pin, and outputs see
+  about 4 fF. The models are tabled for input transitions up to about
+  320 ps and loads up to 92 fF, but the block's sign-off covered the driver
+  and load above only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - Sign-off (release-1.0)
+     - Where
+     - Flow (release-1.0 views)
+   * - Setup, SS
+     - +13.2 ps
+     - inside, a multiply stage of lane 0
+     - +8.36 ps
+   * - Hold, SS
+     - +22.6 ps
+     - input ``reg_wdata[9]``
+     - +22.12 ps
+   * - Setup, TT
+     - +171.9 ps
+     - input ``txref_tdata[24]``
+     -
+   * - Hold, TT
+     - +9.7 ps
+     - input ``reg_wdata[9]``
+     -
+   * - Setup, FF
+     - +217.1 ps
+     - input ``txref_tdata[24]``
+     - +221.44 ps
+   * - Hold, FF
+     - +5.8 ps
+     - input ``reg_wdata[9]``
+     - +5.57 ps
+   * - Output setup, SS
+     - +156.1 ps
+     - ``scan_out[1]``
+     -
+   * - Output hold, FF
+     - +42.2 ps
+     - ``scan_out[7]``
+     -
+   * - Reset pin to its synchronizer, SS
+     - +654.0 ps
+     - ``rst_reg_n``
+     -
+
+Every worst hold of the block lies on a register-port input, and from TT to
+FF every worst setup on a ``txref`` input. The flow's figures are those that
+the written constraints reproduce when read back alone.
+
+In the models the same budgets appear as pin arcs against the clock pin.
+The table gives the worst over each group's bits, at the first point of the
+tables (0 ps transition) and, for outputs, at 4 fF. The large hold figures
+of the stream inputs are the insertion seen from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (clock)
+     - SS, setup and hold, or clock to output
+     - FF, setup and hold, or clock to output
+     - Run
+   * - ``txref_*`` (``clk``)
+     - -41.2 and 161.8 ps
+     - -58.7 and 122.2 ps
+     - release-1.0 views
+   * - ``rxin_*`` (``clk``)
+     - -25.1 and 149.8 ps
+     - -55.0 and 123.7 ps
+     - release-1.0 views
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (``clk_reg``)
+     - 33.0 and 31.0 ps
+     - 9.2 and 24.7 ps
+     - release-1.0 views
+   * - ``rxout_*`` (``clk``)
+     - at most 449.8 ps, late
+     - at least 231.1 ps, early
+     - release-1.0 views
+   * - ``reg_ack``, ``reg_rdata`` (``clk_reg``)
+     - at most 371.9 ps, late
+     - at least 146.3 ps, early
+     - release-1.0 views
+
+Scan
+----
+
+The block has full scan in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``
+on the west edge. ``scan_en`` at 1 shifts. It also holds every clock gate
+open, since the gates' test enable is tied to it. The chip holds it at 0 in
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Flops on each chain
+     - 1,864 on chains 0 to 3, 1,863 on chains 4 to 7
+     - release-1.0 own checks
+   * - Flops on no chain
+     - the 6 of the reset synchronizers
+     - release-1.0 own checks
+   * - Lockup latches
+     - one on each chain
+     - release-1.0 layout
+   * - Shift simulation of the final netlist
+     - all 8 chains shift their pattern
+     - release-1.0 own checks
+   * - Shift mode, worst setup at SS of the chains
+     - 4.84 ns, on the hop into a lockup latch (the reset pins' bound is
+       tighter, as in the functional mode)
+     - release-1.0
+
+Each chain starts with register-port flops on ``clk_reg`` and then passes
+once to ``clk`` through a lockup latch (``scan_lockup_<chain>``, a DLLx1
+clocked like the last ``clk_reg`` flop), so ``scan_in`` is timed against
+``clk_reg`` and ``scan_out`` against ``clk``. The scan flops are SDFH with
+only an inverting output, so a chain of odd length delivers its bits
+inverted at ``scan_out``.
+
+The shift is timed at 10 ns (100 MHz) with both clocks as one synchronous
+pair, and the simulation runs them in phase with both resets released. The
+tester must do the same, driving ``clk`` and ``clk_reg`` from one shift
+clock. The skew that the chip adds between the two clock pins in shift was
+not part of any run.
+
+The shift simulation runs without cell delays and models LVT and SLVT cells
+by their RVT twins, so it checks the order and the connections of the
+chains, not their timing. No capture mode and no change of ``scan_en`` has
+been timed, and no pattern generation or fault coverage has been run.
+
+Placing eight instances
+-----------------------
+
+Two orientations keep the transmit pins north and the receive pins south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - North edge
+     - South edge
+     - West-edge pins appear on
+     - Use
+   * - R0 (N)
+     - ``txref``
+     - ``rxin``, ``rxout``
+     - west
+     - yes
+   * - MY (FN)
+     - ``txref``
+     - ``rxin``, ``rxout``
+     - east
+     - yes, with the changes below
+   * - MX (FS), R180 (S)
+     - ``rxin``, ``rxout``
+     - ``txref``
+     - west or east
+     - no
+   * - R90, R270 and their mirrors
+     - 
+     - 
+     - north or south
+     - no, the stream pins would face east and west
+
+A mirrored instance (MY) changes the following, with every position counted
+from the instance's own west edge (release-1.0 layout):
+
+* The clock, reset, register-port and scan pins move to the east edge at
+  the same y, so their routing channel lies east of the instance.
+* Along the north and south edges every pin moves to 327.024 um less its x.
+  ``rxout`` then lies west of ``rxin``, and the order of the bits reverses.
+* The M7 pin centres fall 0.032 um past a multiple of the M7 pitch instead
+  of 0.016 um, so R0 and MY instances need origins chosen apart to keep the
+  pins of both on the chip's tracks. The M4 pins keep their y.
+* The M9 straps mirror as well. ``VDD`` then starts at 0.624 um and ``VSS``
+  at 4.224 um, each repeating every 10 um, so ``VDD`` lies west of ``VSS``
+  in each pair where R0 has ``VSS`` west of ``VDD``. A chip M9 pattern cannot
+  match both orientations, and the chip's straps must be laid out for each.
+  The M8 straps keep their y.
+* The worst drop points move with the layout.
+
+Mirroring changes neither the netlist nor the parasitics, so we expect the
+models and the drop figures to hold for both orientations. No run has timed,
+checked for DRC or traced for LVS a mirrored instance. Since the abstract
+has no ``SYMMETRY`` statement, a placer that reads it may refuse MY unless it
+is told otherwise.
+
+Each instance is powered and timed on its own. The chip therefore needs,
+for each of the eight, a routing channel on the side of the west-edge pins,
+a routing blockage on M1 to M7 over the outline, clearance from the layout
+past the north and south edges, a clock tree balanced to the block's
+insertion, and supply at all its M9 pins. No run has checked two instances
+side by side.
+
+SRAM macros
+-----------
+
+The block holds 12 SRAM macros of the kit, of four kinds. Each is placed R0
+or MY with its M4 pins facing its logic and has a 1 um keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Count
+     - Use
+   * - fakeregfile_64x64
+     - 8.36 by 28.0 um
+     - 3, one a lane
+     - coefficient bank, one read and one write port
+   * - fakeram7_64x28
+     - 14.63 by 6.0 um
+     - 3, one a lane
+     - basis history
+   * - fakeram7_256x32
+     - 8.36 by 42.0 um
+     - 3, one a filterbank
+     - sample ring
+   * - fakeram7_64x21
+     - 5.51 by 11.2 um
+     - 3, one a filterbank
+     - prototype taps
+
+The kit gives these macros as abstracts only: a LEF with pins and
+obstructions and a Liberty file with typical timing. There is no layout, no
+transistor netlist and no slow or fast view. Every figure that rests on them
+is an estimate:
+
+* The typical view stands for SS and FF, with a 10% derate (0.90 early,
+  1.10 late) in place of the cells' 5%. Every slack on a path to or from a
+  macro pin is an estimate, and so is every internal figure of the models
+  that involves one. The models' port arcs run between pins and the
+  registers at the edge and pass through no macro.
+* The SRAM power, and with it the block's power and static drop, comes from
+  the kit's Liberty and the configuration's figure for each macro. The worst
+  drop of both rails lies at an SRAM.
+* In the GDS each SRAM is a black box with the pins and labels of its LEF.
+  DRC and LVS stop at its pins. A chip that merges real memories in their
+  place needs the block's timing, power and drop run again with them.
+
+Open at integration
+-------------------
+
+These points are open until a chip-level run covers them:
+
+* No chip tool has read the views, and no chip-level timing, DRC, LVS or
+  drop run includes the block.
+* The chip's share of the static drop is small, and the SRAM power it
+  rests on is an estimate.
+* Routing over the block on M8 and M9, a mirrored instance, and instances
+  side by side are unchecked.
+* Shift timing between the two clock pins at the chip, capture timing,
+  pattern generation and fault coverage are unchecked.
+* The SRAMs are abstracts with typical timing only.

@@ -82,18 +82,18 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's self-test and case check, `signoff run --only
 lock,design,bench,coverage` and the mutants, the four-state reset
-simulation, the lane-count sweep, the random-start reset run, synthesis, the layout through detailed
-routing, the ECO and fill stages with the scan shift simulation, the route
-check and the project's own layout checks, `signoff run --early` on the
-placed layout, the placed layout check, the equivalence proofs of the
-synthesized netlist against the RTL and of the final netlist against the
-synthesized one, the GDS merge and the hand-off views.
+simulation, the lane-count sweep, the random-start reset run, synthesis, the
+layout through detailed routing, the ECO and fill stages with the scan shift
+simulation, the route check and the project's own layout checks, `signoff
+run --early` on the placed layout, the placed layout check, the equivalence
+proofs of the synthesized netlist against the RTL and of the final netlist
+against the synthesized one, the GDS merge and the hand-off views.
 
 `make signoff` builds the layout and the GDS from the checkout, runs the scan
 shift simulation on the final netlist, the four-state reset simulation and
 the own checks, and then the whole `signoff run signoff/driftwood_sic.toml`;
 `make signoff RECORD=1` writes its figures to `runs/signoff.csv`. A whole run
-takes about 35 minutes and 10 GB.
+takes 30 to 40 minutes and 10 to 12 GB.
 
 `make views` writes the hand-off views to `build/views/`: the GDS, the
 abstract LEF, Liberty timing models at SS and at FF (each from a session with
