@@ -12,6 +12,36 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 all: signoff views
 
+# FUNCTIONAL ECO (release 1.1)
+# The patches in eco/ apply to a copy of the sources under $(ECO_SRC); the 1.0 sources stay as
+# they are. The copy is made again only when a patch or a source changes content.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = design.json $(RTL_FILES) $(sort $(wildcard rtl/macro/*.sv tb/*.sv tests/*/*.sv))
+ECO_SRC_STAMP = $(ECO_SRC).sha256
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC_STAMP)
+
+$(ECO_SRC_STAMP): FORCE
+	@mkdir -p $(ECO_DIR)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@ && [ -f $(ECO_SRC)/design.json ]; then rm $@.new; else \
+		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
+		cp -r design.json rtl tb tests $(ECO_SRC)/ && \
+		for patch in $(ECO_PATCHES); do \
+			patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC) $@.new; exit 1; }; \
+		done && \
+		python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json && \
+		mv $@.new $@ && echo "eco: sources patched in $(ECO_SRC) ($(words $(ECO_PATCHES)) patches)"; \
+	fi
+
+clean::
+	rm -rf $(ECO_DIR)
+
 include $(wildcard tools/*.mk)
 
 # SIGN-OFF
@@ -30,8 +60,40 @@ own-signoff-checks: gds
 	$(MAKE) fourstate
 	$(MAKE) own-checks
 
-signoff: own-signoff-checks
-	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record)
+# Release 1.1 is the ECO on the 1.0 layout, judged by its own configuration. Both configurations
+# run, and the target fails if either does not pass.
+ECO_SIGNOFF_CONFIG = signoff/driftwood_sic_eco.toml
+
+eco-own-signoff-checks: eco-gds eco-reset-runs
+	$(MAKE) scan-shift SCAN_ODB=$(ECO_FINAL_ODB) SCAN_DIR=$(ECO_DIR)/scan-final \
+		SCAN_CHAIN_REPORT=$(ECO_LAYOUT_DIR)/reports/scan_chains.txt
+	$(MAKE) fourstate RTL_FILES="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
+	$(MAKE) own-checks LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_PENDING=eco/pending
+
+signoff: own-signoff-checks eco-own-signoff-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
+	exit $$status
+
+# The random-start reset bench with the gate check: on the 1.0 RTL it must report the listed
+# reset_clear miss, and on the patched copy it must pass at three seeds and at 2 and 6 lanes.
+.PHONY: eco-reset-runs eco-own-signoff-checks
+
+eco-reset-runs:
+	$(MAKE) --no-print-directory eco-reset-random ECO_RESET_RTL=1.0 RESET_SEED=7
+	$(MAKE) --no-print-directory eco-reset-check-open RESET_SEED=7
+	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random RESET_SEED=$$seed || exit 1; done
+	for lanes in 2 6; do $(MAKE) --no-print-directory eco-reset-random RESET_SEED=7 LANES=$$lanes || exit 1; done
+
+# The 1.0 run must end open on reset_clear: a pass there would mean the check no longer sees the miss.
+.PHONY: eco-reset-check-open
+
+eco-reset-check-open:
+	@log=$(ECO_DIR)/reset-random-1.0-seed$(RESET_SEED)-lanes3/sim.log; \
+	grep -q '^reset-random: miss reset_clear: .*blocked the third edge' $$log \
+		&& echo "reset-random-1.0-seed$(RESET_SEED): the gate check sees the third edge blocked on the 1.0 RTL" \
+		|| { echo "reset-random-1.0-seed$(RESET_SEED): FAIL, the gate check sees no blocked edge on the 1.0 RTL ($$log)"; exit 1; }
 
 # PICTURE
 # The routed layout as the README shows it (doc/layout.png is a copy of this file).
@@ -71,6 +133,37 @@ $(GDS): $(LAYOUT_DIR)/gds.sha256
 	@mv $@.part $@
 	@grep '^merge:' $(LAYOUT_DIR)/logs/gds.log
 
+# The ECO's layout is merged the same way.
+ECO_GDS = $(ECO_LAYOUT_DIR)/driftwood_sic.gds
+
+.PHONY: eco-gds
+
+eco-gds: $(ECO_GDS)
+
+$(ECO_LAYOUT_DIR)/gds.sha256: $(ECO_FINAL_DEF) FORCE
+	@{ sha256sum $(ECO_FINAL_DEF) scripts/merge_gds.py; python3 -c 'import klayout.db; print(klayout.db.__version__)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_GDS): $(ECO_LAYOUT_DIR)/gds.sha256
+	@rm -f $@
+	python3 scripts/merge_gds.py $(ECO_FINAL_DEF) $@.part $(MACRO_MASTERS) > $(ECO_LAYOUT_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/gds.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@grep '^merge:' $(ECO_LAYOUT_DIR)/logs/gds.log
+
+# VIEWS OF RELEASE 1.1
+# The ECO keeps the outline and the pins, so its abstract must equal the 1.0 one line for line.
+.PHONY: eco-views eco-lef-compare
+
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_DIR)/views
+
+eco-lef-compare:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-views
+	diff $(BUILD)/views/driftwood_sic.lef $(ECO_DIR)/views/driftwood_sic.lef \
+		&& echo "lef: the 1.0 and 1.1 abstracts are equal"
+
 # LAYOUT EQUIVALENCE
 # The final netlist against the synthesized one, with registers paired by name and each placement
 # copy on its original. With the synthesized netlist's proof against the RTL (synth-equiv), this
@@ -79,6 +172,12 @@ $(GDS): $(LAYOUT_DIR)/gds.sha256
 
 layout-equiv: $(NETLIST) $(FINAL_NETLIST)
 	python3 scripts/layout_equiv.py $(NETLIST) $(FINAL_NETLIST) $(BUILD)/layout-equiv
+
+# The ECO's final netlist against the patched RTL's netlist.
+.PHONY: eco-layout-equiv
+
+eco-layout-equiv: $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/final.v
+	python3 scripts/layout_equiv.py $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/layout-equiv
 
 clean::
 	rm -rf $(BUILD)/layout-equiv
@@ -95,6 +194,13 @@ mutants:
 # The check reads the last stage, the ECO on the routed layout.
 route-check: eco
 	python3 scripts/check_route.py $(LAYOUT_DIR) signoff/pending eco
+
+# The ECO's routed layout is held to the same rules: no router violation or wiring fault, and no
+# negative slack in the flow's extraction that the ECO's pending list does not name.
+.PHONY: eco-route-check
+
+eco-route-check: $(ECO_FINAL_DEF)
+	python3 scripts/check_route.py $(ECO_LAYOUT_DIR) eco/pending function_eco
 
 # CI
 ci:
@@ -118,6 +224,22 @@ ci:
 	$(MAKE) layout-equiv
 	$(MAKE) gds
 	$(MAKE) views
+	$(MAKE) eco-ci
+
+# The ECO of release 1.1: patched sources, reset runs, its bench, the ECO stage on the layout just
+# built, and the equivalence of the patched netlist to the patched RTL and to the ECO's layout.
+.PHONY: eco-ci
+
+eco-ci:
+	$(MAKE) eco-src
+	$(MAKE) eco-reset-runs
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+	$(MAKE) eco-layout
+	$(MAKE) eco-route-check
+	$(MAKE) eco-synth-equiv
+	$(MAKE) eco-layout-equiv
+	$(MAKE) eco-gds
 
 clean::
-	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff
+	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff \
+		$(BUILD)/signoff-eco-bench

@@ -443,6 +443,34 @@ clear and readback always reach a disabled lane. A filterbank's gate is open
 while the block is not idle, and during reset, the clear sweep and its tap
 accesses.
 
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.0 lets a filterbank gate close one edge too early after a sweep
+that ends in IDLE, which is the reset clear. The sequencer issues the last
+clear word (``clr_active`` with ``clr_addr`` 255). The next ``clk`` edge takes
+it into the unit's input register, the second into the ring macro's input
+register, and the third writes it into the macro. In 1.0 the gates of
+``u_afb_tx``, ``u_afb_rx`` and ``u_sfb`` follow ``idle`` and block the third
+edge, so address 255 of each ring keeps its power-up contents. No port shows
+it, since every start clears the rings again, but the random-start reset run
+finds it (``runs/bench-02.rst``).
+
+Release 1.1 changes only the three filterbank gate enables:
+
+* The sequencer brings out ``sweep_end``, high in the cycle in which it
+  issues the last clear word and in the next.
+* Each filterbank gate enable takes ``sweep_end`` as one more term, so the
+  gate passes all three edges of the last word, also when the sweep ends in
+  IDLE.
+* From the fourth edge on a gate may close, when the block is idle and no tap
+  access holds it open. When it closes, its ring macro holds no pending write.
+
+No register is added, and the lane gates are unchanged, because a lane's
+64-word memories take their last clear word 192 cycles before the sweep ends.
+The change is made as an ECO on the signed-off 1.0 layout (``eco/``), which
+keeps the outline, the pins, the clock tree and every placed cell.
+
 Minimum reset lengths follow from the synchronizers and the gates:
 
 * ``rst_n``: 16 ``clk`` cycles. Two edges pass the synchronizer, two open the
