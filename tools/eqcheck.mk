@@ -1,4 +1,6 @@
 EQ_NETLIST ?= $(NETLIST)
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_STAGES ?= $(BUILD)/synth/stages
 EQ_DIR = $(BUILD)/eqcheck
 EQ_WALL_S ?= 3600
 
@@ -18,14 +20,14 @@ EQ_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(
 # in the real folder with every input one level below. Where the RTL reads past
 # the end of a vector the reference holds x, and the netlist may take any value
 # there, as gatesyn help ref advises.
-synth-equiv: $$(EQ_NETLIST) $(NETLIST)
+synth-equiv: $$(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top driftwood_sic $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) \
-		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) \
 		> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eq_strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then \
 		golden_x=dont_care; \
@@ -61,15 +63,17 @@ clean::
 # made from the cloning report. eqcheck gives no answer here (see README.rst), so CI runs the
 # open-tool check in its place and this target stands for the record.
 FINAL_EQ_DIR = $(BUILD)/final-equiv
+FINAL_EQ_REF ?= $(NETLIST)
+FINAL_EQ_NET ?= $(FINAL_NETLIST)
 CLONE_REPORT = $(LAYOUT_DIR)/clone_report.txt
 
 .PHONY: final-equiv
 
-final-equiv: $$(NETLIST) $$(FINAL_NETLIST)
+final-equiv: $$(FINAL_EQ_REF) $$(FINAL_EQ_NET)
 	rm -rf $(FINAL_EQ_DIR)
 	mkdir -p $(FINAL_EQ_DIR)/in
-	python3 tools/eq_strip_ports.py $(NETLIST) $(FINAL_EQ_DIR)/in/synth.v scan_out
-	python3 tools/eq_strip_ports.py $(FINAL_NETLIST) $(FINAL_EQ_DIR)/in/net.v scan_out
+	python3 tools/eq_strip_ports.py $(FINAL_EQ_REF) $(FINAL_EQ_DIR)/in/synth.v scan_out
+	python3 tools/eq_strip_ports.py $(FINAL_EQ_NET) $(FINAL_EQ_DIR)/in/net.v scan_out
 	python3 tools/eq_clone_hints.py $(FINAL_EQ_DIR)/in/synth.v $(FINAL_EQ_DIR)/in/net.v $(CLONE_REPORT) \
 		$(FINAL_EQ_DIR)/in/hints.lec
 	printf '%s\n' \

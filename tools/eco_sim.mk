@@ -1,0 +1,45 @@
+ECO_RESET_RTL ?= 1.1
+ECO_LANES = $(if $(LANES),$(LANES),3)
+ECO_RESET_RUN = reset-random-$(ECO_RESET_RTL)-seed$(RESET_SEED)-lanes$(ECO_LANES)
+ECO_RESET_DIR = $(ECO_DIR)/$(ECO_RESET_RUN)
+ECO_PENDING ?= $(if $(filter 1.0,$(ECO_RESET_RTL)),signoff/pending,eco/pending)
+ECO_RESET_FILES = $(if $(filter 1.0,$(ECO_RESET_RTL)),$(SIM_FILES),$(ECO_RTL_FILES) \
+	$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/macro/*.sv))))
+
+.PHONY: eco-reset-random
+
+# The patched reset bench from a random start, on the patched RTL or, with ECO_RESET_RTL=1.0, on
+# rtl/ as committed. A miss passes only where ECO_PENDING names its key, and the run then ends open.
+eco-reset-random: sim-tools eco-src
+	@case "$(ECO_RESET_RTL)" in 1.0|1.1) ;; *) echo "eco-reset-random: ECO_RESET_RTL is 1.0 or 1.1, not $(ECO_RESET_RTL)"; exit 1;; esac
+	@test -f "$(ECO_PENDING)" || { echo "$(ECO_RESET_RUN): FAIL, no pending file $(ECO_PENDING)"; exit 1; }
+	@rm -rf $(ECO_RESET_DIR)
+	@mkdir -p $(ECO_RESET_DIR)
+	@printf '%s\n' $(ECO_RESET_FILES) $(ECO_SRC)/tests/reset/reset_random_tb.sv "-v $(SIM_ICG_MODEL)" \
+		> $(ECO_RESET_DIR)/files.f
+	@start=$$(date +%s); \
+	$(SIM) sim -f $(ECO_RESET_DIR)/files.f --top reset_random_tb -G LANES=$(ECO_LANES) \
+		--timescale 1ns/1ps --seed $(RESET_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+		--two-state=random:$(RESET_SEED) --two-state-module driftwood_sic > $(ECO_RESET_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	echo "$(ECO_RESET_RUN): $$(( $$(date +%s) - start )) s, exit $$status" >> $(ECO_RESET_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -qE '^reset-random: (PASS|[0-9]+ misses)$$' $(ECO_RESET_DIR)/sim.log; then \
+		grep -m 20 -e 'reset-random' -e 'rror' $(ECO_RESET_DIR)/sim.log; \
+		echo "$(ECO_RESET_RUN): FAIL, exit $$status, $(ECO_RESET_DIR)/sim.log"; \
+		exit 1; \
+	fi; \
+	keys=$$(sed -n 's/^reset-random: miss \([a-z_]*\):.*/\1/p' $(ECO_RESET_DIR)/sim.log | sort -u); \
+	if grep -qE '^reset-random: [0-9]+ misses$$' $(ECO_RESET_DIR)/sim.log && [ -z "$$keys" ]; then \
+		echo "$(ECO_RESET_RUN): FAIL, misses counted but no key reported, $(ECO_RESET_DIR)/sim.log"; \
+		exit 1; \
+	fi; \
+	unlisted=""; \
+	for key in $$keys; do \
+		if awk '{print $$1}' $(ECO_PENDING) | grep -qx "$$key"; then \
+			echo "$(ECO_RESET_RUN): open, $$key is listed in $(ECO_PENDING)"; \
+		else unlisted="$$unlisted $$key"; fi; \
+	done; \
+	grep -m 20 '^reset-random: miss' $(ECO_RESET_DIR)/sim.log; \
+	grep -E '^reset-random: (LANES .*|[0-9]+ misses)$$' $(ECO_RESET_DIR)/sim.log; \
+	if [ -n "$$unlisted" ]; then echo "$(ECO_RESET_RUN): FAIL, misses not listed in $(ECO_PENDING):$$unlisted"; exit 1; fi; \
+	if [ -n "$$keys" ]; then echo "$(ECO_RESET_RUN): open," $$keys; else echo "$(ECO_RESET_RUN): PASS"; fi
