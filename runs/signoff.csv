@@ -15,3 +15,19 @@ driftwood_sic,setup_slack_ns,0.013165
 driftwood_sic,synth_cells,87599
 driftwood_sic,timed_endpoints,61232
 driftwood_sic,wire_length_um,544555
+driftwood_sic_eco,bench_adapt_cycles,141
+driftwood_sic_eco,bench_latency_cycles,1777
+driftwood_sic_eco,bench_out_interval_cycles,12
+driftwood_sic_eco,cell_area_um2,14215.9
+driftwood_sic_eco,core_area_um2,26753.8
+driftwood_sic_eco,die_area_um2,26753.8
+driftwood_sic_eco,excepted_endpoints,244
+driftwood_sic_eco,exceptions,11
+driftwood_sic_eco,hold_slack_ns,0.005756
+driftwood_sic_eco,max_delays_ns,0.678
+driftwood_sic_eco,period_ns,0.678
+driftwood_sic_eco,power_mw,48.803
+driftwood_sic_eco,setup_slack_ns,0.013141
+driftwood_sic_eco,synth_cells,89301
+driftwood_sic_eco,timed_endpoints,61232
+driftwood_sic_eco,wire_length_um,544720
