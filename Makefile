@@ -152,17 +152,18 @@ $(ECO_GDS): $(ECO_LAYOUT_DIR)/gds.sha256
 	@grep '^merge:' $(ECO_LAYOUT_DIR)/logs/gds.log
 
 # VIEWS OF RELEASE 1.1
-# The ECO keeps the outline and the pins, so its abstract must equal the 1.0 one line for line.
-.PHONY: eco-views eco-lef-compare
+# The ECO keeps the outline and the pins, so the abstract's header and pins must equal those of 1.0,
+# the constraints must be the same and the models must hold the same arcs. The abstract's
+# obstructions follow the block's wires and change where nets were rerouted.
+.PHONY: eco-views eco-views-compare
 
 eco-views:
 	$(MAKE) --no-print-directory views VIEWS_LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_DIR)/views
 
-eco-lef-compare:
+eco-views-compare:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco-views
-	diff $(BUILD)/views/driftwood_sic.lef $(ECO_DIR)/views/driftwood_sic.lef \
-		&& echo "lef: the 1.0 and 1.1 abstracts are equal"
+	python3 scripts/view_compare.py $(BUILD)/views $(ECO_DIR)/views
 
 # LAYOUT EQUIVALENCE
 # The final netlist against the synthesized one, with registers paired by name and each placement
