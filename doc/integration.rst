@@ -30,9 +30,61 @@ named, they all come from the released layout:
      - ``make views`` on that layout
    * - release-1.0 layout
      - read from that layout's abstract, ``final.def`` or GDS
+   * - release-1.1
+     - ``make signoff`` from a clean checkout of commit eb7005e, which built
+       the 1.0 layout and the ECO and ended both whole sign-off runs in
+       ``SIGNOFF PASS``, and the sign-off's release run of the ECO's
+       configuration on the same layout (``runs/release-1.1.rst``)
+   * - eco-02 views
+     - ``make eco-views-compare`` on the ECO's layout (``runs/eco-02.rst``)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 layout with one functional ECO: the gates of
+the three filterbanks stay open until the last word of a clear sweep has
+reached their ring macros (specification, section Release 1.1 ECO). Four
+cells were added and three removed, no cell moved, and 18 nets were
+rerouted on M1 to M7. The outline, the pins, the clock tree and the supply
+grid are those of 1.0. The figures in these notes come from 1.0 and hold
+for 1.1 unless this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - View
+     - Take again
+     - 1.1 against 1.0 (eco-02 views)
+   * - ``driftwood_sic.gds``
+     - yes
+     - the ECO's cells and rerouted wires
+   * - ``driftwood_sic.v``, ``driftwood_sic_pg.v``
+     - yes
+     - 4 instances added and 3 removed
+   * - ``driftwood_sic.spef``
+     - yes
+     - the parasitics of the rerouted nets
+   * - ``driftwood_sic_ss.lib``, ``driftwood_sic_ff.lib``
+     - yes
+     - the same 1,091 tables; values within 6.33 ps at SS and 16.39 ps at
+       FF, the largest on ``reg_rdata[15]`` and ``reg_rdata[1]`` from
+       ``clk_reg``, whose budget is 4.5 ns
+   * - ``driftwood_sic.lef``
+     - yes, placement unchanged
+     - header, size and all 201 pins equal; obstructions on M2 to M7 moved
+       where nets were rerouted (301 lines), inside the routing blockage that
+       the chip puts on M1 to M7 over the outline (Routing layers)
+   * - ``driftwood_sic.sdc``
+     - no
+     - equal
+
+A chip placed from the 1.0 abstract keeps its floorplan, pin access and
+supply connections. Its timing and its merged GDS must be run again with
+the 1.1 models, netlist, parasitics and GDS.
 
 Hand-off views
 --------------
@@ -803,4 +855,8 @@ These points are open until a chip-level run covers them:
   side by side are unchecked.
 * Shift timing between the two clock pins at the chip, capture timing,
   pattern generation and fault coverage are unchecked.
-* The SRAMs are abstracts with typical timing only.
+* The SRAMs are abstracts with typical timing only. In the block's GDS they
+  are black boxes that keep their LEF pins, and there the kit's abstracts
+  put each M4 signal pin 24 nm from an M4 supply stripe of the same macro,
+  which DRC beyond the sign-off's own windows reports as M4.S.2
+  (release-1.1). A chip GDS with real SRAM layouts replaces those cells.

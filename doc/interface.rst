@@ -306,6 +306,8 @@ repeats each reset alone while running. It checks the outputs and the
 registers against this section, and the clock gates against the design
 specification (Clear, reset and clock gating). A reset alone is not
 started from a random state, because the other domain's random state has
-no defined outcome. From the random start, the reset clear leaves address
-255 of each filterbank ring as it was (``runs/bench-02.rst``), which is an
-open miss.
+no defined outcome. In release 1.0, from the random start, the reset clear
+leaves address 255 of each filterbank ring as it was (``runs/bench-02.rst``).
+Release 1.1 fixes it by an ECO, and its random-start runs (``make
+eco-reset-runs``) also check that each filterbank gate passes the last clear
+word's three edges (``runs/eco-02.rst``).

@@ -142,3 +142,23 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +22.6 SS, +5.8 FF
      - 0
      - 0
+   * - `eco-02 <eco-02.rst>`_
+     - reset-clear ECO on the 1.0 layout, whole sign-off of 1.1 (signoff-eco-01), SIGNOFF PASS
+     - 3
+     - 95,848
+     - 14,216
+     - +13.1 (sign-off)
+     - 0
+     - +22.6 SS, +5.8 FF
+     - 0
+     - 0
+   * - `release-1.1 <release-1.1.rst>`_
+     - release run of 1.1 from a clean checkout, SIGNOFF PASS for both configurations and the release run
+     - 3
+     - 95,848
+     - 14,216
+     - +13.1 (sign-off)
+     - 0
+     - +22.6 SS, +5.8 FF
+     - 0
+     - 0 (further seeds: M4.S.2 markers in the SRAM abstracts)

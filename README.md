@@ -12,46 +12,61 @@ shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
 
 ![Floorplan](doc/floorplan.png)
 
-The floorplan of the signed-off layout, 327.02 um by 81.81 um: placed cells
+The floorplan of the release 1.0 layout, 327.02 um by 81.81 um, which the
+1.1 ECO changes by four cells and 18 rerouted nets: placed cells
 coloured by unit, the 12 SRAM macros in dark grey and the signal pins as
 black ticks on the west, north and south edges, with routing and supplies
 left out. `make floorplan-picture` (`scripts/floorplan_picture.py`) draws it
 from `build/layout/final.def`; the routed layout is in `doc/layout.png`
 (`make picture`).
 
-**Release 1.0** is the layout of commit 93cd59a. From a clean checkout with
-an empty build folder, `make signoff` and `signoff run
-signoff/driftwood_sic.toml --release` both ended in `SIGNOFF PASS` with 29
-checks passed, among them setup and hold in both modes at SS, TT and FF,
-DRC, LVS, static IR drop, power, the bench, coverage, mutants, gate-level
-simulation and the record of `runs/signoff.csv`, and `make views` wrote the
-hand-off views (`runs/release-1.0.rst`). The figures below come from that
-run. The project's own checks pass on the same layout, with the items under
-Status open, and `doc/integration.rst` gives the chip team what it needs
-to place the block.
+**Release 1.1** is the layout of commit eb7005e: the release 1.0 layout
+with one functional ECO, which keeps the filterbank clock gates open until
+the last word of a clear sweep has reached its ring macro (specification,
+section Release 1.1 ECO; `eco/`). From a clean checkout with an empty build
+folder, `make signoff` rebuilt the 1.0 layout and the ECO and ended in
+`SIGNOFF PASS` for both configurations, and `signoff run
+signoff/driftwood_sic_eco.toml --release` ended in `SIGNOFF PASS` with
+30 checks (`runs/release-1.1.rst`). Its `[frozen]` check held the
+outline, pins, pin order, clock tree, placement and the supply layers to the
+1.0 layout: 4 cells added, 3 removed, none moved or resized, 18 nets
+rerouted. The figures below come from that run. `doc/integration.rst` says
+which views the chip team takes again.
+
+Release 1.0 (commit 93cd59a, `runs/release-1.0.rst`) is still built and
+signed off from this checkout. Its RTL, constraints and flow scripts are
+unchanged, `make signoff` builds its layout first, and
+`signoff/driftwood_sic.toml` judges it. The ECO is a script on that
+database (`eco/function.tcl`) with its RTL and test changes as patches in
+`eco/`, which make applies to a copy of the sources under `build/eco/src/`,
+and `signoff/driftwood_sic_eco.toml` judges the result.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, `runs/release-1.0.rst` |
-| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, `runs/release-1.0.rst` |
-| Adaptation step | at most 192 cycles | 141 | bench `workload`, `runs/release-1.0.rst` |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | `runs/release-1.0.rst` (bench, gatesim) |
-| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +13.2, +171.9, +217.1 ps | `runs/release-1.0.rst` |
-| Hold, both modes | slack >= 0 at SS, TT, FF | +22.6, +9.7, +5.8 ps | `runs/release-1.0.rst` |
-| Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF (insertion 294 to 327 ps at SS) | own checks in `runs/release-1.0.rst` |
-| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) | `runs/release-1.0.rst` |
-| Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/release-1.0.rst` |
-| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows) | `runs/release-1.0.rst` |
-| SLVT share | at most 25% of cells | 0.1% | own checks in `runs/release-1.0.rst` |
-| Utilization | 63% | 61.8% routed | `runs/release-1.0.rst` |
-| Stage balance | within 50 ps in every lane | 8.6 ps at most | own checks in `runs/release-1.0.rst` |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,863 to 1,864 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | scan shift in `runs/release-1.0.rst` |
-| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | `runs/release-1.0.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `runs/release-1.0.rst` |
-| Die area | at most 26,760 um2 | 26,754 um2 (327.02 x 81.81 um) | `runs/release-1.0.rst` |
-| Placed cells | about 88,000 | 95,847 routed (87,599 synthesized) | `runs/release-1.0.rst` |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, `runs/release-1.1.rst` |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, `runs/release-1.1.rst` |
+| Adaptation step | at most 192 cycles | 141 | bench `workload`, `runs/release-1.1.rst` |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | `runs/release-1.1.rst` (bench, gatesim) |
+| Reset clear | the sweep zeroes every ring, history and bank address | every ring address cleared, each filterbank gate passes the last word's three edges, seeds 7, 3, 11 and 2 and 6 lanes | random-start reset runs in `runs/release-1.1.rst` |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +13.1, +173.1, +217.2 ps | `runs/release-1.1.rst` |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +22.6, +9.7, +5.8 ps | `runs/release-1.1.rst` |
+| Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF | own checks in `runs/release-1.1.rst` |
+| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) VDD, 2.85% VSS | `runs/release-1.1.rst` |
+| Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/release-1.1.rst` |
+| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows in the run; further seeds in the same record) | `runs/release-1.1.rst` |
+| SLVT share | at most 25% of cells | 0.1% | own checks in `runs/release-1.1.rst` |
+| Utilization | 63% | 61.8% routed | `runs/release-1.1.rst` |
+| Stage balance | within 50 ps in every lane | 8.6 ps at most | own checks in `runs/release-1.1.rst` |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,863 to 1,864 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | scan shift in `runs/release-1.1.rst` |
+| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | `runs/release-1.1.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `runs/release-1.1.rst` |
+| Die area | at most 26,760 um2 | 26,754 um2 (327.02 x 81.81 um) | `runs/release-1.1.rst` |
+| Placed cells | about 88,000 | 95,848 routed (89,301 synthesized from the patched RTL) | `runs/release-1.1.rst` |
+| ECO, frozen figures | no start cell moved or resized; at most 6 cells added, 3 removed, 24 nets rerouted | 0 moved, 0 resized, 4 added, 3 removed, 18 rerouted | `runs/release-1.1.rst` |
+
+Release 1.0's figures are in `runs/release-1.0.rst`.
 
 ## Layout of the repository
 
@@ -65,7 +80,8 @@ to place the block.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO, fill and hand-off view scripts |
 | `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing) and the GDS merge |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | the release 1.1 ECO: RTL and bench patches, the patch generator (`cone_patch.py`), the ECO script on the 1.0 database (`function.tcl`) and the open list of 1.1 (`eco/pending`) |
+| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`) and 1.1 (`driftwood_sic_eco.toml`), locked limits and the open list of 1.0 |
 | `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
 | `runs/` | table and records of the runs, and `signoff.csv`, the recorded figures of the last whole sign-off run |
 
@@ -87,15 +103,25 @@ layout through detailed routing, the ECO and fill stages with the scan shift
 simulation, the route check and the project's own layout checks, `signoff
 run --early` on the placed layout, the placed layout check, the equivalence
 proofs of the synthesized netlist against the RTL and of the final netlist
-against the synthesized one, the GDS merge and the hand-off views.
+against the synthesized one, the GDS merge and the hand-off views. It then
+runs the release 1.1 ECO (`make eco-ci`): the patched copy of the sources,
+the random-start reset runs on the 1.0 RTL and on the copy, `signoff run
+signoff/driftwood_sic_eco.toml --only lock,design,bench`, the ECO stage on
+the layout just built with its route check, the equivalence of the patched
+netlist to the patched RTL and to the ECO's final netlist, and the ECO's GDS.
 
-`make signoff` builds the layout and the GDS from the checkout, runs the scan
-shift simulation on the final netlist, the four-state reset simulation and
-the own checks, and then the whole `signoff run signoff/driftwood_sic.toml`;
-`make signoff RECORD=1` writes its figures to `runs/signoff.csv`. A whole run
-takes 30 to 40 minutes and 10 to 12 GB.
+`make signoff` builds the 1.0 layout and the GDS from the checkout, runs the
+scan shift simulation on the final netlist, the four-state reset simulation
+and the own checks, then does the same for the ECO (`make
+eco-own-signoff-checks`, which adds the random-start reset runs at seeds 7, 3
+and 11 and at 2 and 6 lanes), and then the whole `signoff run` of both
+configurations. `make signoff RECORD=1` writes the figures of both to
+`runs/signoff.csv`. A whole run takes 30 to 40 minutes and 10 to 12 GB for
+each configuration.
 
-`make views` writes the hand-off views to `build/views/`: the GDS, the
+`make views` writes the hand-off views of 1.0 to `build/views/`, and `make
+eco-views` those of 1.1 to `build/eco/views/` (`make eco-views-compare`
+writes both and compares them): the GDS, the
 abstract LEF, Liberty timing models at SS and at FF (each from a session with
 one corner loaded and an SDC without driving cells), the netlist with and
 without supply pins, the SPEF and a standalone SDC.
@@ -109,6 +135,18 @@ commit message.
 
 ## Status
 
+Closed for release 1.1:
+
+* The reset clear now clears every ring address. The random-start reset
+  bench checks that each filterbank gate passes the last clear word's three
+  edges; it reports the miss on the 1.0 RTL and passes on the patched copy
+  at seeds 7, 3 and 11 and at 2 and 6 lanes (`make eco-reset-runs`,
+  `runs/eco-02.rst`). `reset_clear` is not in the open list of 1.1
+  (`eco/pending`); it stays in that of 1.0 (`signoff/pending`), whose layout
+  still has it.
+* The ECO's `[frozen]` check and its goals pass: no start cell moved or
+  resized, 4 cells added, 3 removed by name, 18 nets rerouted.
+
 Closed for release 1.0:
 
 * Full scan: every flop but the six of the reset synchronizers is on one of
@@ -120,25 +158,35 @@ Closed for release 1.0:
 * The hand-off views and the integration notes (`doc/integration.rst`).
 
 The sign-off command's release bars left no item open. Open in the
-project's own list (`signoff/pending`) and otherwise:
+project's own list of 1.1 (`eco/pending`) and otherwise:
 
-* Setup at SS has 13.2 ps of slack, hold at FF 5.8 ps, and the static drop
+* Setup at SS has 13.1 ps of slack, hold at FF 5.8 ps, and the static drop
   0.09% of margin. The drop is fed over the block's M9 pin shapes and counts
   the SRAMs at the power that the configuration gives them, so the chip's
   bump plan and the real SRAM figures decide the last word.
 * The skew of `clk` at SS is 32.7 ps against the 30 ps aimed at, because the
   gated branches of lane 0 and `u_afb_tx` start 15 to 18 ps after the
-  others (`runs/signoff-04.rst`, `signoff/pending`).
+  others (`runs/signoff-04.rst`, `eco/pending`).
 * The equivalence checker proves the synthesized netlist equal to the RTL,
-  but ends without an answer on the final netlist of the routed layout, also
-  with each register copy mapped onto its original (`tools/README.rst`,
-  `signoff/pending`). The final netlist is proved equal to the synthesized
-  one by open tools instead (`make layout-equiv`), with registers paired by
-  name, which holds from an all-zero start rather than from every power-up
-  state.
-* The DRC check ran on 60 of the die's 297 windows of 10 um, drawn by the
-  sign-off command.
-* The sign-off RTL comparison rests 1,705 of 45,645 compare points, all in
+  for 1.0 and for the patched copy, but ends without an answer on the final
+  netlist of the routed layout, also with each register copy mapped onto its
+  original, and also on the ECO's final netlist (`tools/README.rst`,
+  `eco/pending`). The final netlist is proved equal to the synthesized one
+  by open tools instead (`make layout-equiv`, `make eco-layout-equiv`), with
+  registers paired by name, which holds from an all-zero start rather than
+  from every power-up state.
+* Each whole sign-off run judges DRC on 60 of the die's 297 windows of
+  10 um. Further seeds, on the 1.0 layout and on the 1.1 layout with the
+  windows that the ECO changed, judged most of the rest
+  (`runs/release-1.1.rst`). They found M4.S.2 markers (160 on 1.0, 68 on 1.1), every one
+  between a signal pin and a supply stripe that the kit's fakeram abstract
+  draws 24 nm apart, which the GDS keeps because the macros are black boxes
+  with their LEF pins (`drc_macro_pins` in `eco/pending` and
+  `signoff/pending`). The kit's files may not be changed.
+* The 1.1 abstract has the pins and outline of 1.0, but its obstructions on
+  M2 to M7 moved where nets were rerouted, so the LEF views are not equal
+  line for line (`runs/eco-02.rst`).
+* The sign-off RTL comparison rests 1,704 of 45,645 compare points, all in
   the lanes' partial-product registers, on 20,000 random cycles rather than
   a proof.
 * Four mutants survive the sign-off mutant check; `runs/bench-02.rst` reads
@@ -147,9 +195,5 @@ project's own list (`signoff/pending`) and otherwise:
   held at 1) is caught by the random-start reset run, which checks every
   gated clock.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
-* From a random start, the reset clear leaves address 255 of each filterbank
-  ring as it was, because the filterbank gates close before the last write
-  of the sweep (`runs/bench-02.rst`). Every start clears the rings again, so
-  no port shows it; it is listed in `signoff/pending`.
 * With three lanes the block has 12 SRAM macros, not the 14 of the four-lane
   plan (specification, section Size).
