@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 source $flow_dir/units.tcl
 set_thread_count $::env(THREADS)
 source $flow_dir/libs.tcl

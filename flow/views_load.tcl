@@ -1,4 +1,5 @@
-source [file dirname [file normalize [info script]]]/settings.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 set_thread_count $::env(THREADS)
 set views_dir $::env(VIEWS_DIR)
 set corners $::env(VIEWS_CORNERS)

@@ -9,7 +9,7 @@ proc pass {message} {
 }
 
 set flow_dir [file normalize [file dirname [info script]]/../flow]
-source $flow_dir/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 source $flow_dir/units.tcl
 set def_file $::env(DEF)
 if {![file readable $def_file]} {

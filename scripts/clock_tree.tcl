@@ -9,7 +9,7 @@ proc pass {message} {
 }
 
 set flow_dir [file normalize [file dirname [info script]]/../flow]
-source $flow_dir/settings.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 set_thread_count $::env(THREADS)
 set layout_dir $::env(LAYOUT_DIR)
 set corner [string toupper $::env(CORNER)]
