@@ -42,6 +42,39 @@ $(ECO_SRC_STAMP): FORCE
 clean::
 	rm -rf $(ECO_DIR)
 
+# RELEASE 2.0 DERIVATIVE
+# Four lanes on an outline of their own. The sources are the patched copy of release 1.1 with the
+# patches in sic4/ on top, and the flow reads flow/settings_sic4.tcl. Every 2.0 target runs the
+# 1.x rules in a sub-make whose build folder is $(SIC4_DIR), so that no 1.x result is touched.
+SIC4_DIR = $(BUILD)/sic4
+SIC4_SRC = $(SIC4_DIR)/src
+SIC4_PATCHES = $(sort $(wildcard sic4/*.patch))
+SIC4_SRC_STAMP = $(SIC4_SRC).sha256
+SIC4_RTL_FILES = $(addprefix $(SIC4_SRC)/,$(RTL_FILES))
+SIC4_CONFIG = signoff/driftwood_sic4.toml
+SIC4_MAKE = $(MAKE) --no-print-directory BUILD=$(SIC4_DIR) RTL_FILES="$(SIC4_RTL_FILES)" \
+	FLOW_SETTINGS=flow/settings_sic4.tcl SIGNOFF_CONFIG=$(SIC4_CONFIG) CHECK_PENDING=sic4/pending
+
+.PHONY: sic4-src
+
+sic4-src: $(SIC4_SRC_STAMP)
+
+$(SIC4_SRC_STAMP): $(ECO_SRC_STAMP) FORCE
+	@mkdir -p $(SIC4_DIR)
+	@sha256sum $(ECO_SRC_STAMP) $(SIC4_PATCHES) scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@ && [ -f $(SIC4_SRC)/design.json ]; then rm $@.new; else \
+		rm -rf $(SIC4_SRC) && mkdir -p $(SIC4_SRC) && \
+		cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(SIC4_SRC)/ && \
+		for patch in $(SIC4_PATCHES); do \
+			patch -p1 -s -d $(SIC4_SRC) < $$patch || { echo "sic4: $$patch does not apply"; rm -rf $(SIC4_SRC) $@.new; exit 1; }; \
+		done && \
+		python3 scripts/eco_design.py design.json $(SIC4_SRC) > $(SIC4_SRC)/design.json && \
+		mv $@.new $@ && echo "sic4: sources in $(SIC4_SRC) ($(words $(ECO_PATCHES)) + $(words $(SIC4_PATCHES)) patches)"; \
+	fi
+
+clean::
+	rm -rf $(SIC4_DIR)
+
 include $(wildcard tools/*.mk)
 
 # SIGN-OFF
@@ -244,3 +277,7 @@ eco-ci:
 clean::
 	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff \
 		$(BUILD)/signoff-eco-bench
+
+# Any 1.x target runs for 2.0 as sic4-TARGET (sic4-synth, sic4-place, sic4-fill, sic4-own-checks).
+sic4-%: sic4-src
+	$(SIC4_MAKE) $*

@@ -1,0 +1,68 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set top_signal_layer M7
+
+set lanes 4
+set macro_area [expr {$lanes * (8.36 * 28.0 + 14.63 * 6.0) + 3 * (8.36 * 42.0 + 5.51 * 11.2)}]
+set netlist_cell_area 12234.9
+set placement_growth 1.145
+set macro_inputs 747
+set hold_buffers_per_input 5
+set hold_buffer_area 0.0729
+set clock_tree_growth 0.03
+set target_utilization 0.63
+set aspect_ratio 4.0
+set placed_cell_area [expr {$netlist_cell_area * $placement_growth}]
+set routed_cell_area [expr {$placed_cell_area + $netlist_cell_area * $clock_tree_growth + $macro_inputs * $hold_buffers_per_input * $hold_buffer_area}]
+set core_area [expr {($routed_cell_area + $macro_area) / $target_utilization}]
+set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width [expr {$core_sites * $site_width}]
+set placed_utilization [expr {($placed_cell_area + $macro_area) / ($core_width * $core_height)}]
+
+set band_units {u_afb_tx u_afb_rx u_sfb u_basis u_recip u_seq}
+set west_units {u_regport u_regs}
+set macro_halo 1.0
+set m4_pitch 0.048
+set tap_distance 25
+
+set west_pins {clk clk_reg rst_n rst_reg_n reg_* scan_*}
+set north_pins {txref_*}
+set south_rx_pins {rxin_*}
+set south_tx_pins {rxout_*}
+set west_pin_layers {M4}
+set edge_pin_layers {M7}
+set pin_spacing 0.5
+
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 2.689
+set mesh_width 1.6
+set mesh_spacing 2.0
+set m8_pitch 19.2
+set m9_pitch 10.0
+set mesh_cut_pitch 0.114
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set slvt_cells *_SL
+set slvt_share_limit 0.25
+set place_density 0.68
+set setup_goal -34.0
+
+set clone_wire_delay 0.5
+
+set scan_chains 8
+set scan_balance 0.05
+set scan_flop_masters {SDF* DFF*}
+# The reset synchronizers' flops have asynchronous set, which no scan flop of the kit has, and a
+# reset synchronizer that shifts would reset the block during shift.
+set scan_exempt {u_rst_sync.* u_rst_reg_sync.* u_rst_port_sync.*}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_en_fanout 32
+set scan_en_buffer BUFx4f_ASAP7_75t_R
