@@ -22,7 +22,9 @@ CLONE_INPUTS = $(LAYOUT_DIR)/2_1_global.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow
 PLACE_INPUTS = $(LAYOUT_DIR)/2_2_clone.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/place.tcl \
 	flow/path_report.tcl design.json $(RTL_FILES)
 
-.PHONY: place layout layout-check FORCE
+.PHONY: floorplan place layout layout-check FORCE
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 place: $(PLACED_DEF) $(LAYOUT_DIR)/placed.png
 
