@@ -61,14 +61,14 @@ sic4-src: $(SIC4_SRC_STAMP)
 
 $(SIC4_SRC_STAMP): $(ECO_SRC_STAMP) FORCE
 	@mkdir -p $(SIC4_DIR)
-	@sha256sum $(ECO_SRC_STAMP) $(SIC4_PATCHES) scripts/eco_design.py > $@.new
+	@sha256sum $(ECO_SRC_STAMP) $(SIC4_PATCHES) scripts/eco_design.py $(sort $(wildcard tests/cases4/*/*)) > $@.new
 	@if cmp -s $@.new $@ && [ -f $(SIC4_SRC)/design.json ]; then rm $@.new; else \
 		rm -rf $(SIC4_SRC) && mkdir -p $(SIC4_SRC) && \
 		cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(SIC4_SRC)/ && \
 		for patch in $(SIC4_PATCHES); do \
 			patch -p1 -s -d $(SIC4_SRC) < $$patch || { echo "sic4: $$patch does not apply"; rm -rf $(SIC4_SRC) $@.new; exit 1; }; \
 		done && \
-		python3 scripts/eco_design.py design.json $(SIC4_SRC) > $(SIC4_SRC)/design.json && \
+		python3 scripts/eco_design.py design.json $(SIC4_SRC) tests/cases4 > $(SIC4_SRC)/design.json && \
 		mv $@.new $@ && echo "sic4: sources in $(SIC4_SRC) ($(words $(ECO_PATCHES)) + $(words $(SIC4_PATCHES)) patches)"; \
 	fi
 
@@ -220,6 +220,7 @@ clean::
 model-check:
 	python3 model/sicmodel.py --selftest
 	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --lanes 4 --check
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants

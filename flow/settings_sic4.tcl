@@ -6,15 +6,16 @@ set top_signal_layer M7
 
 set lanes 4
 set macro_area [expr {$lanes * (8.36 * 28.0 + 14.63 * 6.0) + 3 * (8.36 * 42.0 + 5.51 * 11.2)}]
-set netlist_cell_area 12234.9
+set netlist_cell_area 13705.2
 set placement_growth 1.145
-set macro_inputs 747
+set spare_cell_area 130.0
+set macro_inputs 925
 set hold_buffers_per_input 5
 set hold_buffer_area 0.0729
 set clock_tree_growth 0.03
 set target_utilization 0.63
 set aspect_ratio 4.0
-set placed_cell_area [expr {$netlist_cell_area * $placement_growth}]
+set placed_cell_area [expr {$netlist_cell_area * $placement_growth + $spare_cell_area}]
 set routed_cell_area [expr {$placed_cell_area + $netlist_cell_area * $clock_tree_growth + $macro_inputs * $hold_buffers_per_input * $hold_buffer_area}]
 set core_area [expr {($routed_cell_area + $macro_area) / $target_utilization}]
 set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
