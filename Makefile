@@ -53,7 +53,7 @@ SIC4_SRC_STAMP = $(SIC4_SRC).sha256
 SIC4_RTL_FILES = $(addprefix $(SIC4_SRC)/,$(RTL_FILES))
 SIC4_CONFIG = signoff/driftwood_sic4.toml
 SIC4_MAKE = $(MAKE) --no-print-directory BUILD=$(SIC4_DIR) RTL_FILES="$(SIC4_RTL_FILES)" \
-	FLOW_SETTINGS=flow/settings_sic4.tcl SIGNOFF_CONFIG=$(SIC4_CONFIG) CHECK_PENDING=sic4/pending
+	LANES=4 FLOW_SETTINGS=flow/settings_sic4.tcl SIGNOFF_CONFIG=$(SIC4_CONFIG) CHECK_PENDING=sic4/pending
 
 .PHONY: sic4-src
 
@@ -103,10 +103,17 @@ eco-own-signoff-checks: eco-gds eco-reset-runs
 	$(MAKE) fourstate RTL_FILES="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
 	$(MAKE) own-checks LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_PENDING=eco/pending
 
-signoff: own-signoff-checks eco-own-signoff-checks
+# make signoff builds and judges 1.0, 1.1 and 2.0 in turn. The 1.x configurations run without
+# recording, so that their record checks judge the rebuilt layouts against the released figures;
+# RECORD=1 records 2.0 alone.
+.PHONY: signoff-1x sic4-signoff
+
+signoff: signoff-1x sic4-signoff
+
+signoff-1x: own-signoff-checks eco-own-signoff-checks
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(RECORD),--record) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
 # The random-start reset bench with the gate check: on the 1.0 RTL it must report the listed
@@ -228,7 +235,7 @@ mutants:
 # ROUTED LAYOUT
 # The check reads the last stage, the ECO on the routed layout.
 route-check: eco
-	python3 scripts/check_route.py $(LAYOUT_DIR) signoff/pending eco
+	python3 scripts/check_route.py $(LAYOUT_DIR) $(CHECK_PENDING) eco
 
 # The ECO's routed layout is held to the same rules: no router violation or wiring fault, and no
 # negative slack in the flow's extraction that the ECO's pending list does not name.
@@ -260,6 +267,7 @@ ci:
 	$(MAKE) gds
 	$(MAKE) views
 	$(MAKE) eco-ci
+	$(MAKE) sic4-ci
 
 # The ECO of release 1.1: patched sources, reset runs, its bench, the ECO stage on the layout just
 # built, and the equivalence of the patched netlist to the patched RTL and to the ECO's layout.
@@ -275,6 +283,29 @@ eco-ci:
 	$(MAKE) eco-layout-equiv
 	$(MAKE) eco-gds
 
+# Release 2.0: its bench and coverage, the four-lane reset run on the patched bench, the layout
+# through routing and fill with the layout checks, the early sign-off on its placement, and the
+# equivalence of its netlists.
+.PHONY: sic4-ci
+
+sic4-ci: sic4-src
+	$(SIC4_MAKE) bench
+	$(MAKE) eco-reset-random RESET_SEED=7 LANES=4
+	$(SIC4_MAKE) fourstate
+	$(SIC4_MAKE) synth
+	$(SIC4_MAKE) place
+	$(SIC4_MAKE) scan-shift
+	$(SIC4_MAKE) layout-check
+	$(SIC4_MAKE) early
+	$(SIC4_MAKE) route
+	$(SIC4_MAKE) eco
+	$(SIC4_MAKE) route-check
+	$(SIC4_MAKE) fill
+	$(SIC4_MAKE) own-checks
+	$(SIC4_MAKE) synth-equiv
+	$(SIC4_MAKE) layout-equiv
+	$(SIC4_MAKE) gds
+
 clean::
 	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff \
 		$(BUILD)/signoff-eco-bench
@@ -282,3 +313,11 @@ clean::
 # Any 1.x target runs for 2.0 as sic4-TARGET (sic4-synth, sic4-place, sic4-fill, sic4-own-checks).
 sic4-%: sic4-src
 	$(SIC4_MAKE) $*
+
+# 2.0 alone: its own checks, the whole sign-off run, and the block's share of the supply drop,
+# which the specification sets below the configuration's limit.
+SIC4_IR_SHARE_PCT = 1.5
+
+sic4-signoff: sic4-src
+	$(SIC4_MAKE) own-signoff-checks
+	signoff run $(SIC4_CONFIG) $(if $(RECORD),--record)
