@@ -17,6 +17,7 @@ units = [
     ("g_lane[0]", "#1f5fbf"),
     ("g_lane[1]", "#5fa8f0"),
     ("g_lane[2]", "#17a3a3"),
+    ("g_lane[3]", "#86d0c4"),
     ("u_afb_tx", "#f28e2b"),
     ("u_afb_rx", "#d62728"),
     ("u_sfb", "#59a14f"),
@@ -217,9 +218,8 @@ rows = [
     [("centre band", None), ("u_afb_tx", layer_of["u_afb_tx"]), ("u_afb_rx", layer_of["u_afb_rx"]),
      ("u_sfb", layer_of["u_sfb"]), ("u_basis", layer_of["u_basis"]), ("u_recip", layer_of["u_recip"]),
      ("u_seq", layer_of["u_seq"])],
-    [("lanes", None), ("g_lane[0]", layer_of["g_lane[0]"]), ("g_lane[1]", layer_of["g_lane[1]"]),
-     ("g_lane[2]", layer_of["g_lane[2]"]), ("west strip", None), ("u_regport", layer_of["u_regport"]),
-     ("u_regs", layer_of["u_regs"])],
+    [("lanes", None)] + [(unit, layer_of[unit]) for unit, _ in units if unit.startswith("g_lane") and cell_count[unit]]
+    + [("west strip", None), ("u_regport", layer_of["u_regport"]), ("u_regs", layer_of["u_regs"])],
     [("other", None), ("top level", layer_of["top level"]), ("SRAM macro", macro_layer), ("pin", pin_layer)],
 ]
 heading_step, entry_step, row_step, swatch = 34000, 42000, 5500, 3000
