@@ -30,6 +30,58 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
+# CLOCK GATES
+# Each clock gate is moved to the centre of the box around its registers, so that the free tree is
+# built towards the place where the gated branch begins. The tree builder still moves and sizes the
+# gates itself, but from this start it builds the upper tree one level shallower.
+if {[info exists clock_gate_placement] && $clock_gate_placement} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {![get_property [get_property $cell liberty_cell] is_clock_gate]} {
+          continue
+        }
+        set gate [sta::sta_to_db_inst $cell]
+        set x_min 1e18
+        set y_min 1e18
+        set x_max -1e18
+        set y_max -1e18
+        set count 0
+        foreach output [$gate getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach sink [[$output getNet] getITerms] {
+            if {![$sink isInputSignal]} {
+              continue
+            }
+            set box [[$sink getInst] getBBox]
+            set x_min [expr {min($x_min, [$box xMin])}]
+            set y_min [expr {min($y_min, [$box yMin])}]
+            set x_max [expr {max($x_max, [$box xMax])}]
+            set y_max [expr {max($y_max, [$box yMax])}]
+            incr count
+          }
+        }
+        if {$count == 0} {
+          error "clock gate [get_full_name $cell] drives no register"
+        }
+        lassign [$gate getLocation] old_x old_y
+        set gate_box [$gate getBBox]
+        set x [expr {($x_min + $x_max - [$gate_box getDX]) / 2}]
+        set y [expr {($y_min + $y_max - [$gate_box getDY]) / 2}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts [format "%s with %d registers moved %.1f um to the centre of their box (%.1f x %.1f um)" \
+          [get_full_name $cell] $count [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] \
+          [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}]]
+      }
+    }
+  }
+  detailed_placement
+}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set max_skew 30

@@ -66,3 +66,6 @@ set scan_exempt {u_rst_sync.* u_rst_reg_sync.* u_rst_port_sync.*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_en_fanout 32
 set scan_en_buffer BUFx4f_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_gate_placement 1  ;# clock gates to the centre of their registers before the tree
