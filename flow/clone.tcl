@@ -1,4 +1,11 @@
 source [file dirname [file normalize [info script]]]/load.tcl
+
+# SPARE CELLS
+# Placed before the stitching, so that their flops join the chains by location.
+if {[info exists spare_grid]} {
+  source $flow_dir/spares.tcl
+}
+
 estimate_parasitics -placement
 
 proc output_net {inst} {

@@ -4,6 +4,39 @@ set site_width 0.054
 set row_height 0.27
 set top_signal_layer M7
 
+# SPARE CELLS
+# Groups for metal-only ECOs on a regular grid over the core, added at the start of the clone
+# stage. The kit has no two-input mux, so an AO22 with a spare inverter on its select stands in.
+# AOI and OAI exist at one size only outside the barred xp sizes, so the group takes the 21 and 22
+# forms of each instead of two strengths. Both flops are of the smallest size, because timing
+# repair takes a spare SDFHx2 down to x1 (its output is light), and a flop cannot be held by
+# dont_touch without stopping the tree builder.
+set spare_grid {14 4}                  ;# columns, rows
+set spare_gates {
+  nand_x1 NAND2x1_ASAP7_75t_R
+  nand_x2 NAND2x2_ASAP7_75t_R
+  nor_x1 NOR2x1_ASAP7_75t_R
+  nor_x2 NOR2x2_ASAP7_75t_R
+  inv_x1 INVx1_ASAP7_75t_R
+  inv_x2 INVx2_ASAP7_75t_R
+  buf_x2 BUFx2_ASAP7_75t_R
+  buf_x4 BUFx4_ASAP7_75t_R
+  mux_x1 AO22x1_ASAP7_75t_R
+  mux_x2 AO22x2_ASAP7_75t_R
+  aoi21_x1 AOI21x1_ASAP7_75t_R
+  aoi22_x1 AOI22x1_ASAP7_75t_R
+  oai21_x1 OAI21x1_ASAP7_75t_R
+  oai22_x1 OAI22x1_ASAP7_75t_R
+}
+set spare_flops {
+  flopa_x1 SDFHx1_ASAP7_75t_R
+  flopb_x1 SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_loads 20                 ;# input pins on one tie cell
+set spare_group_rows 3
+set spare_cell_area 132.3              ;# 56 groups of 18 cells, 2.36 um2 each
+
 set lanes 4
 set macro_area [expr {$lanes * (8.36 * 28.0 + 14.63 * 6.0) + 3 * (8.36 * 42.0 + 5.51 * 11.2)}]
 set netlist_cell_area 12234.9
@@ -14,7 +47,7 @@ set hold_buffer_area 0.0729
 set clock_tree_growth 0.03
 set target_utilization 0.63
 set aspect_ratio 4.0
-set placed_cell_area [expr {$netlist_cell_area * $placement_growth}]
+set placed_cell_area [expr {$netlist_cell_area * $placement_growth + $spare_cell_area}]
 set routed_cell_area [expr {$placed_cell_area + $netlist_cell_area * $clock_tree_growth + $macro_inputs * $hold_buffers_per_input * $hold_buffer_area}]
 set core_area [expr {($routed_cell_area + $macro_area) / $target_utilization}]
 set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
