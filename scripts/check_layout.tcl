@@ -19,7 +19,7 @@ if {![file readable $def_file]} {
 # SECTIONS
 # A routed DEF is held to the routed size and its supply layers as well.
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) == 1}]
-set sections {utilization macros pins layers scan slvt}
+set sections {utilization macros pins layers scan slvt spares}
 if {[info exists ::env(CHECKS)]} {
   foreach section $::env(CHECKS) {
     if {$section ni $sections} {
@@ -535,6 +535,269 @@ if {[section scan]} {
     } else {
       pass $message
     }
+  }
+}
+
+# SPARE CELLS
+# The clone stage reports the groups and the cells by master. Every spare gate has each input on a
+# tie cell of its group and no output wire. Every spare flop has D tied and a clock that reaches
+# clk through buffers alone, so that it hangs on the free tree, and once the tree stands it hangs
+# on a leaf. Each cell stays within half a grid pitch of its group. A layout built without spare
+# settings holds no cell named spare_. SPARE_CLOCKS names a file for each spare flop's leaf.
+proc read_spare_report {path} {
+  if {![file readable $path]} {
+    error "cannot read the spare report $path"
+  }
+  set handle [open $path]
+  set report [dict create groups {} masters {}]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^grid (\d+) (\d+) pitch ([0-9.]+) ([0-9.]+)$} $line -> columns rows pitch_x pitch_y]} {
+      dict set report grid [list $columns $rows]
+      dict set report pitch [list $pitch_x $pitch_y]
+    } elseif {[regexp {^group (c\d+r\d+) at ([0-9.]+) ([0-9.]+) grid [0-9.]+ [0-9.]+$} $line -> name x y]} {
+      dict set report groups $name [list $x $y]
+    } elseif {[regexp {^master (\S+) (\d+) ([0-9.]+)$} $line -> master count area]} {
+      dict set report masters $master $count
+    } elseif {[regexp {^total (\d+) groups (\d+) cells ([0-9.]+) um2 of \d+ cells$} $line -> groups cells area]} {
+      dict set report total [list $groups $cells $area]
+    } else {
+      error "unexpected line in the spare report: $line"
+    }
+  }
+  close $handle
+  foreach key {grid pitch total} {
+    if {![dict exists $report $key]} {
+      error "the spare report $path has no $key line"
+    }
+  }
+  return $report
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The clock of a flop traced back to its port: the leaf driver, the levels and any clock gate passed.
+proc clock_path {iterm} {
+  set net [$iterm getNet]
+  set leaf "NULL"
+  set levels 0
+  set gated 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [list [expr {$ports eq "clk" ? "clk" : "none"}] $leaf $levels $gated]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$levels == 0} {
+      set leaf $inst
+    }
+    incr levels
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list none $leaf $levels $gated]
+    }
+  }
+  return [list none $leaf $levels $gated]
+}
+
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_cells $inst
+  }
+}
+if {[section spares] && ![info exists spare_grid]} {
+  if {[llength $spare_cells] > 0} {
+    fail "[llength $spare_cells] cells named spare_ but no spare cells in the settings, such as [[lindex $spare_cells 0] getName]"
+  } else {
+    pass "no spare cells in the settings or the layout"
+  }
+} elseif {[section spares]} {
+  set spare_path [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) : "[file dirname $def_file]/reports/spares.txt"}]
+  set report [read_spare_report $spare_path]
+  lassign [dict get $report total] group_total cell_total area_total
+  lassign [dict get $report pitch] pitch_x pitch_y
+  set spare_faults 0
+  proc spare_fault {message} {
+    global spare_faults
+    incr spare_faults
+    if {$spare_faults <= 10} {
+      fail $message
+    }
+  }
+
+  # Report against settings
+  lassign $spare_grid columns rows
+  if {[dict get $report grid] ne [list $columns $rows] || [dict size [dict get $report groups]] != $columns * $rows
+      || $group_total != $columns * $rows} {
+    fail "the spare report has [dict size [dict get $report groups]] groups on a [join [dict get $report grid] { x }] grid, the settings $columns x $rows"
+  }
+  if {abs($area_total - $spare_cell_area) > 0.02 * $spare_cell_area} {
+    fail [format "spare cells take %.1f um2, the outline was derived for %.1f" $area_total $spare_cell_area]
+  }
+  set content [concat $spare_gates $spare_flops]
+
+  # Cells against report
+  array unset found_master
+  array unset found_label
+  array unset group_ties
+  foreach inst $spare_cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    incr found_master($master)
+    if {![regexp {^spare_(c\d+r\d+)_(\w+)$} $name -> group label] || ![dict exists $report groups $group]} {
+      spare_fault "$name is in no reported spare group"
+      continue
+    }
+    set index [lsearch -exact $content $label]
+    if {[regexp {^tie\d+$} $label]} {
+      set expected $spare_tie
+      lappend group_ties($group) $inst
+    } elseif {$index >= 0 && $index % 2 == 0} {
+      set expected [lindex $content [expr {$index + 1}]]
+      incr found_label($group,$label)
+    } else {
+      spare_fault "$name has a label that the settings do not give"
+      continue
+    }
+    if {$master ne $expected} {
+      spare_fault "$name is a $master, the settings give $expected"
+    }
+    lassign [dict get $report groups $group] group_x group_y
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($x - $group_x) > $pitch_x / 2 || abs($y - $group_y) > $pitch_y / 2} {
+      spare_fault [format "%s lies at %.2f %.2f, outside the grid cell of its group at %.2f %.2f" $name $x $y $group_x $group_y]
+    }
+  }
+  foreach master [lsort [array names found_master]] {
+    set reported [expr {[dict exists $report masters $master] ? [dict get $report masters $master] : 0}]
+    if {$found_master($master) != $reported} {
+      spare_fault "$found_master($master) spare $master in the layout, $reported in the report"
+    }
+  }
+  dict for {master count} [dict get $report masters] {
+    if {![info exists found_master($master)]} {
+      spare_fault "no spare $master in the layout, $count in the report"
+    }
+  }
+  if {[llength $spare_cells] != $cell_total} {
+    spare_fault "[llength $spare_cells] spare cells in the layout, $cell_total in the report"
+  }
+  foreach group [dict keys [dict get $report groups]] {
+    foreach {label master} $content {
+      if {![info exists found_label($group,$label)] || $found_label($group,$label) != 1} {
+        spare_fault "group $group has no single spare_${group}_$label"
+      }
+    }
+    if {![info exists group_ties($group)]} {
+      spare_fault "group $group has no tie cell"
+    }
+  }
+
+  # Ties, open outputs and clocks
+  set flop_labels [lmap {label master} $spare_flops {set label}]
+  set tree_built 0
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [[[$iterm getInst] getMaster] getName]]} {
+      set tree_built 1
+    }
+  }
+  set clock_lines {}
+  set on_root 0
+  set on_leaf 0
+  foreach inst $spare_cells {
+    set name [$inst getName]
+    if {![regexp {^spare_(c\d+r\d+)_(\w+)$} $name -> group label] || [regexp {^tie\d+$} $label]} {
+      continue
+    }
+    set is_flop [expr {$label in $flop_labels}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {!$is_flop && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          spare_fault "$name/$pin drives a wire"
+        }
+        continue
+      }
+      if {$is_flop && $pin ne "D"} {
+        if {$net eq "NULL"} {
+          spare_fault "$name/$pin is open"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie
+          || ![string match spare_${group}_tie* [[$driver getInst] getName]]} {
+        spare_fault "$name/$pin is not held by a tie cell of group $group"
+      }
+    }
+    if {$is_flop} {
+      lassign [clock_path [$inst findITerm CLK]] root leaf levels gated
+      set leaf_name [expr {$leaf eq "NULL" ? "clk" : "[$leaf getName] [[$leaf getMaster] getName]"}]
+      if {$root ne "clk"} {
+        spare_fault "$name is not clocked from clk through buffers and clock gates"
+      } elseif {$gated} {
+        spare_fault "$name sits behind a clock gate (leaf $leaf_name)"
+      } elseif {$levels == 0} {
+        incr on_root
+      } else {
+        incr on_leaf
+      }
+      set distance 0.0
+      if {$leaf ne "NULL"} {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        lassign [$inst getLocation] flop_x flop_y
+        set distance [um [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]]
+      }
+      lappend clock_lines [format "%-22s %-44s %6.2f um %d levels %s" $name $leaf_name $distance $levels \
+        [expr {$gated ? "gated" : "free"}]]
+    }
+  }
+  if {$tree_built && $on_root > 0} {
+    spare_fault "$on_root spare flops hang on the clk port net and on no leaf of the tree"
+  }
+  if {[info exists ::env(SPARE_CLOCKS)]} {
+    set handle [open $::env(SPARE_CLOCKS) w]
+    puts $handle [join $clock_lines "\n"]
+    close $handle
+  }
+
+  if {$spare_faults > 10} {
+    fail "[expr {$spare_faults - 10}] more spare cell faults"
+  }
+  if {$spare_faults == 0} {
+    set standard 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+        incr standard
+      }
+    }
+    pass [format "%d spare cells in %d groups on a %d x %d grid, %.2f%% of %d standard cells, %.1f um2; inputs tied, gate outputs open" \
+      $cell_total $group_total $columns $rows [expr {100.0 * $cell_total / $standard}] $standard $area_total]
+    pass "[expr {$on_root + $on_leaf}] spare flops on the free clk tree ($on_leaf on a leaf, $on_root on the root net before the tree)"
   }
 }
 
