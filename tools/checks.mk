@@ -45,7 +45,7 @@ slvt-share:
 		$(CHECK_PNR) scripts/check_layout.tcl)
 
 final-layout-check:
-	$(call check_run,final_layout_check,DEF=$(CHECK_DEF) ROUTED=1 CHECKS="utilization macros pins layers scan" \
+	$(call check_run,final_layout_check,DEF=$(CHECK_DEF) ROUTED=1 CHECKS="utilization macros pins layers scan spares" \
 		CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.txt PENDING=$(CHECK_PENDING) $(CHECK_PNR) scripts/check_layout.tcl)
 
 clone-check:

@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(LAYOUT_SDC) $(FLOW_COMMON) flow/floorplan.tcl fl
 GLOBAL_INPUTS = $(LAYOUT_DIR)/1_floorplan.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl \
 	flow/global_place.tcl
 CLONE_INPUTS = $(LAYOUT_DIR)/2_1_global.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/clone.tcl \
-	flow/scan_stitch.tcl flow/scan_enable.tcl
+	flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_2_clone.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl flow/place.tcl \
 	flow/path_report.tcl design.json $(RTL_FILES)
 
