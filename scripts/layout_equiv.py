@@ -21,6 +21,7 @@ parser.add_argument("--macros", default="fakeregfile_64x64 fakeram7_64x28 fakera
 parser.add_argument("--held-low", default="scan_en")
 parser.add_argument("--ignored-outputs", default="scan_out")
 parser.add_argument("--clocks", default="clk clk_reg")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells added in layout")
 parser.add_argument("--budget", type=int, default=600, help="seconds for the whole run")
 args = parser.parse_args()
 
@@ -388,13 +389,58 @@ def check_clocks(side):
     domains = ", ".join(f"{count} on {clock}" for clock, count in sorted(counts["flops"].items()))
     print(f"{side}: {len(registers)} registers ({domains}, {counts['gated']} behind {counts['gates']} clock "
           f"gates), {counts['latches']} latches cut, {macro_bits} macro pins cut")
-    return registers, macro_bits
+
+    # SPARE CELLS
+    # A cell named as a spare counts as one only while its outputs reach nothing, or reach scan
+    # inputs and scan outputs through buffers and inverters. Such a flop has no partner.
+    def reached_by(cell_name):
+        cell = module["cells"][cell_name]
+        directions = cell.get("port_directions", {})
+        frontier = [bit for pin, bits in cell["connections"].items() if directions.get(pin) == "output"
+                    for bit in bits]
+        seen = set()
+        found = []
+        while frontier:
+            bit = frontier.pop()
+            if isinstance(bit, str) or bit in seen:
+                continue
+            seen.add(bit)
+            for cell_type, sink_name, pin in sinks.get(bit, []):
+                if cell_type == "port":
+                    found.append((cell_type, sink_name, pin))
+                elif re.match(r"(BUF|HB|INV|CKINV)", cell_type):
+                    frontier.extend(module["cells"][sink_name]["connections"].get("Y", []))
+                else:
+                    found.append((cell_type, sink_name, pin))
+        return found
+
+    spares = {"flops": set(), "gates": 0, "misused": {}}
+    scan_ports = args.ignored_outputs.split()
+    for cell_name in module["cells"]:
+        if not cell_name.startswith(args.spare_prefix):
+            continue
+        loads = reached_by(cell_name)
+        if cell_name not in registers:
+            spares["gates"] += not loads
+            continue
+        stray = [f"{pin} of {sink}" for cell_type, sink, pin in loads
+                 if not (cell_type == "port" and pin in scan_ports)
+                 and not (kinds.get(cell_type) == "scan_flop" and pin == "SI")]
+        if stray:
+            spares["misused"][cell_name] = stray[0]
+        else:
+            spares["flops"].add(cell_name)
+    if spares["flops"] or spares["gates"] or spares["misused"]:
+        print(f"{side}: {len(spares['flops'])} spare flops on scan paths only, {spares['gates']} spare gates "
+              f"with open outputs, {len(spares['misused'])} cells named as spares in use")
+    return registers, macro_bits, spares
 
 
 registers = {}
 macro_bits = {}
+spares = {}
 for side in ("synthesized", "final"):
-    registers[side], macro_bits[side] = check_clocks(side)
+    registers[side], macro_bits[side], spares[side] = check_clocks(side)
 if macro_bits["synthesized"] != macro_bits["final"]:
     fail(f"the macros have {macro_bits['synthesized']} pins in the synthesized netlist and "
          f"{macro_bits['final']} in the final one")
@@ -556,6 +602,15 @@ for name, group in sorted(members.items()):
         clones += register_of(side, index) != name
 pairs = sum(len(group) == 2 and group[0][0] == "synthesized" for group in members.values())
 alone = sorted(register_of(*group[0]) for group in members.values() if len(group) == 1)
+
+# Only spare flops of the final netlist may stand without a partner.
+unmatched = [(group[0][0], register_of(*group[0])) for group in members.values() if len(group) == 1
+             and not (group[0][0] == "final" and register_of(*group[0]) in spares["final"]["flops"])]
+for side, name in unmatched[:10]:
+    misuse = spares[side]["misused"].get(name)
+    print(f"{side} only: register {name}" + (f", named as a spare but it drives {misuse}" if misuse else ""))
+if unmatched:
+    fail(f"{len(unmatched)} registers have no partner and are no spare flop")
 if not checks:
     fail("nothing to compare")
 
@@ -575,7 +630,7 @@ with open(miter_file, "wb") as handle:
             encoded.append(delta)
     handle.write(encoded)
 print(f"miter: {len(outputs['synthesized'])} output bits, {pairs} register pairs, {clones} copies on their "
-      f"originals, {len(alone)} registers in one netlist only, {len(gates)} gates")
+      f"originals, {len(alone)} registers in one netlist only (spare flops), {len(gates)} gates")
 
 
 # PROOF
