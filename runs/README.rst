@@ -162,3 +162,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +22.6 SS, +5.8 FF
      - 0
      - 0 (further seeds: M4.S.2 markers in the SRAM abstracts)
+   * - `spares-01 <spares-01.rst>`_
+     - clock tree of 2.0 with 1,008 spare cells, scan shift and layout equivalence at placement
+     - 4
+     - 108,058
+     - 15,974
+     - +3.4 (flow)
+     - 0
+     - +14.4 SS, +5.1 FF
+     -
+     -
