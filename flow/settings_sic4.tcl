@@ -41,7 +41,6 @@ set lanes 4
 set macro_area [expr {$lanes * (8.36 * 28.0 + 14.63 * 6.0) + 3 * (8.36 * 42.0 + 5.51 * 11.2)}]
 set netlist_cell_area 13705.2
 set placement_growth 1.145
-set spare_cell_area 130.0
 set macro_inputs 925
 set hold_buffers_per_input 5
 set hold_buffer_area 0.0729
