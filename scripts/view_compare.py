@@ -76,18 +76,31 @@ else:
     print("ok:   sdc: equal")
 
 # TIMING MODELS
-# Arcs are matched by pin, related pin, timing type and table, and their values compared; table
-# templates are numbered by the writer and may differ.
+# Arcs are matched by pin, related pin, timing type, early or late, and table. The model writer
+# picks the breakpoints of each table from its own values, so the same arc can come with other
+# load points in two models, and template numbers differ too. Tables are therefore compared at
+# the breakpoints of both, inside the range that both cover, by the linear interpolation that a
+# timer uses between breakpoints.
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", text)]
+
+
 def arcs(text, path):
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
+        templates[name] = [numbers(axis) for axis in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body)]
     found = {}
     pin = related = kind = None
+    early = False
     table = None
-    values = []
     for line in text.splitlines():
         stripped = line.strip()
         match = re.match(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)", stripped)
         if match:
             pin, related, kind = match.group(1), None, None
+            continue
+        if stripped.startswith("timing()") or stripped.startswith("timing ("):
+            related, kind, early = None, None, False
             continue
         match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', stripped)
         if match:
@@ -97,23 +110,82 @@ def arcs(text, path):
         if match:
             kind = match.group(1)
             continue
-        match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(", stripped)
+        if stripped.startswith("sdf_cond"):
+            early = True
+            continue
+        match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)"
+                         r"\s*\(\s*(\w*)\s*\)", stripped)
         if match:
+            if match.group(2) not in templates and match.group(2) != "scalar":
+                print(f"FAIL  {path}: table {match.group(1)} of {pin} names no known template")
+                sys.exit(1)
             table = match.group(1)
+            axes = list(templates.get(match.group(2), []))
             values = []
             continue
-        if table is not None and "values" in stripped or (table is not None and values and stripped.startswith('"')):
-            values.extend(float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", stripped.split("values")[-1]))
+        if table is None:
+            continue
+        match = re.match(r"index_(\d)\s*\(\s*\"([^\"]*)\"", stripped)
+        if match:
+            axis = int(match.group(1)) - 1
+            axes[axis:axis + 1] = [numbers(match.group(2))]
+            continue
+        if "values" in stripped or (values and stripped.startswith('"')):
+            values.extend(numbers(stripped.split("values")[-1]))
             if stripped.endswith(");"):
-                key = (pin, related, kind, table, 0)
+                key = (pin, related, kind, "early" if early else "late", table, 0)
                 while key in found:
-                    key = key[:4] + (key[4] + 1,)
-                found[key] = values
+                    key = key[:5] + (key[5] + 1,)
+                size = 1
+                for axis in axes:
+                    size *= len(axis)
+                if size != len(values):
+                    print(f"FAIL  {path}: table {key[:5]} holds {len(values)} values for axes of {size} points")
+                    sys.exit(1)
+                found[key] = (axes, values)
                 table = None
     if not found:
         print(f"FAIL  {path}: no timing arc read")
         sys.exit(1)
     return found
+
+
+def bracket(axis, point):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    upper = 1
+    while upper < len(axis) - 1 and axis[upper] < point:
+        upper += 1
+    lower = upper - 1
+    return lower, upper, (point - axis[lower]) / (axis[upper] - axis[lower])
+
+
+def lookup(axes, values, point):
+    if not axes:
+        return values[0]
+    if len(axes) == 1:
+        lower, upper, share = bracket(axes[0], point[0])
+        return values[lower] + share * (values[upper] - values[lower])
+    columns = len(axes[1])
+    row_low, row_high, row_share = bracket(axes[0], point[0])
+    column_low, column_high, column_share = bracket(axes[1], point[1])
+
+    def at(row, column):
+        return values[row * columns + column]
+
+    low = at(row_low, column_low) + column_share * (at(row_low, column_high) - at(row_low, column_low))
+    high = at(row_high, column_low) + column_share * (at(row_high, column_high) - at(row_high, column_low))
+    return low + row_share * (high - low)
+
+
+def grid(old_axes, new_axes):
+    points = [[]]
+    for old_axis, new_axis in zip(old_axes, new_axes):
+        low = max(old_axis[0], new_axis[0])
+        high = min(old_axis[-1], new_axis[-1])
+        axis = sorted({value for value in old_axis + new_axis if low <= value <= high})
+        points = [point + [value] for point in points for value in axis]
+    return points
 
 
 for corner in ("ss", "ff"):
@@ -124,15 +196,24 @@ for corner in ("ss", "ff"):
         continue
     largest = 0.0
     where = None
+    other_axes = 0
     for key in old_arcs:
-        if len(old_arcs[key]) != len(new_arcs[key]):
-            fail(f"lib {corner}: table {key} has another size")
+        old_axes, old_values = old_arcs[key]
+        new_axes, new_values = new_arcs[key]
+        if len(old_axes) != len(new_axes):
+            fail(f"lib {corner}: table {key[:5]} has another number of axes")
             continue
-        for old_value, new_value in zip(old_arcs[key], new_arcs[key]):
-            if abs(old_value - new_value) > largest:
-                largest, where = abs(old_value - new_value), key
-    print(f"ok:   lib {corner}: the same {len(old_arcs)} tables; values differ by at most {largest:.4g} ps"
-          + (f" ({where[3]} of {where[0]} from {where[1]}, {where[2]})" if where else ""))
+        if old_axes == new_axes:
+            differences = [abs(old - new) for old, new in zip(old_values, new_values)]
+        else:
+            other_axes += 1
+            differences = [abs(lookup(old_axes, old_values, point) - lookup(new_axes, new_values, point))
+                           for point in grid(old_axes, new_axes)]
+        if differences and max(differences) > largest:
+            largest, where = max(differences), key
+    print(f"ok:   lib {corner}: the same {len(old_arcs)} tables, {other_axes} of them on other breakpoints; "
+          f"values differ by at most {largest:.4g} ps"
+          + (f" ({where[4]} of {where[0]} from {where[1]}, {where[2]}, {where[3]})" if where else ""))
 
 # NETLIST
 def instances(text):
