@@ -9,7 +9,11 @@ foreach bterm [$block getBTerms] {
 close $ports
 
 # ABSTRACT
-write_abstract_lef $views_dir/driftwood_sic.lef
+if {[info exists abstract_cover_layers]} {
+  source $flow_dir/views_cover.tcl
+} else {
+  write_abstract_lef $views_dir/driftwood_sic.lef
+}
 
 # NETLISTS
 # Taps and decaps carry no logic and have no timing or simulation view, so they stay out of the

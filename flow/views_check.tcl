@@ -94,6 +94,138 @@ proc check_lef {path ports_path} {
   }
   puts [format "lef: macro %s x %s um, %d pins, obstructions on %s, %d bytes" $width $height \
     [llength $pins] [join $layers " "] [file size $path]]
+  if {[info exists ::abstract_cover_layers]} {
+    check_lef_cover $macro $width $height $::abstract_cover_layers $::tech_lef
+  }
+}
+
+# COVERED ABSTRACT
+# Returns the largest spacing that the technology LEF asks on a layer, which is what a wire beside
+# a wide obstruction needs.
+proc layer_spacing {tech_path layer} {
+  set text [read_text $tech_path]
+  if {![regexp "\nLAYER $layer\n(.*?)\nEND $layer\n" $text -> body]} {
+    fail "$tech_path has no layer $layer"
+  }
+  set spacings [lmap {match value} [regexp -all -inline {\mSPACING\s+([0-9.]+)} $body] { set value }]
+  foreach {match table} [regexp -all -inline {SPACINGTABLE([^;]*);} $body] {
+    foreach row [lrange [regexp -all -inline {WIDTH[^A-Z]*} $table] 0 end] {
+      lappend spacings {*}[lrange [regexp -all -inline {[0-9.]+} $row] 1 end]
+    }
+  }
+  if {[llength $spacings] == 0} {
+    fail "$tech_path gives $layer no spacing"
+  }
+  return [tcl::mathfunc::max {*}$spacings]
+}
+
+# Rectangles are {layer x1 y1 x2 y2} in nanometres, read from the LAYER and RECT lines of a text.
+proc lef_shapes {text} {
+  set shapes {}
+  set layer ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      continue
+    }
+    if {[regexp {^\s*RECT\s+(.*?)\s*;} $line -> values]} {
+      if {$layer eq "" || [llength $values] != 4} {
+        fail "unreadable obstruction or pin line: $line"
+      }
+      lappend shapes [list $layer {*}[lmap value $values { expr {round($value * 1000)} }]]
+    }
+  }
+  return $shapes
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# Every layer named in the settings must be obstructed over the outline except a channel at each
+# of its pins: the pin grown by the layer's spacing and carried on to the nearest edge. No
+# obstruction may reach into a channel.
+proc check_lef_cover {macro width height cover_layers tech_path} {
+  set outline [list 0 0 [expr {round($width * 1000)}] [expr {round($height * 1000)}]]
+  lassign $outline left bottom right top
+  set obstruction [string first "\n  OBS" $macro]
+  set obstructions [lef_shapes [string range $macro $obstruction end]]
+  set pin_bodies {}
+  foreach line [split [string range $macro 0 $obstruction] "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      dict set pin_bodies $pin ""
+    } elseif {[regexp {^  END } $line]} {
+      unset -nocomplain pin
+    } elseif {[info exists pin]} {
+      dict append pin_bodies $pin "$line\n"
+    }
+  }
+  set channels 0
+  foreach layer $cover_layers {
+    set spacing [expr {round([layer_spacing $tech_path $layer] * 1000)}]
+    set free {}
+    foreach {pin body} $pin_bodies {
+      foreach shape [lef_shapes $body] {
+        if {[lindex $shape 0] ne $layer} {
+          continue
+        }
+        lassign [lrange $shape 1 end] x1 y1 x2 y2
+        set edges [list [expr {$x1 - $left}] [expr {$y1 - $bottom}] [expr {$right - $x2}] [expr {$top - $y2}]]
+        set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+        set channel [list [expr {max($left, $x1 - $spacing)}] [expr {max($bottom, $y1 - $spacing)}] \
+          [expr {min($right, $x2 + $spacing)}] [expr {min($top, $y2 + $spacing)}]]
+        lset channel $nearest [lindex $outline $nearest]
+        foreach other $obstructions {
+          if {[lindex $other 0] eq $layer && [overlaps $channel [lrange $other 1 end]]} {
+            fail "pin $pin on $layer has no free access: obstruction [lrange $other 1 end] nm lies within\
+              [expr {$spacing / 1000.0}] um of the pin or between it and the edge"
+          }
+        }
+        lappend free $channel
+        incr channels
+      }
+    }
+
+    # Sweep across x: in each slab the obstructions and channels together must span the outline.
+    set rects $free
+    foreach shape $obstructions {
+      if {[lindex $shape 0] eq $layer} {
+        lassign [lrange $shape 1 end] x1 y1 x2 y2
+        lappend rects [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+          [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+      }
+    }
+    set xs [list $left $right]
+    foreach rect $rects {
+      lappend xs [lindex $rect 0] [lindex $rect 2]
+    }
+    set xs [lsort -integer -unique [lmap x $xs { expr {$x >= $left && $x <= $right ? $x : [continue]} }]]
+    set rects [lsort -integer -index 0 $rects]
+    foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+      set spans {}
+      foreach rect $rects {
+        if {[lindex $rect 0] > $x1} {
+          break
+        }
+        if {[lindex $rect 2] >= $x2} {
+          lappend spans [list [lindex $rect 1] [lindex $rect 3]]
+        }
+      }
+      set y $bottom
+      foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 0] > $y} {
+          break
+        }
+        set y [expr {max($y, [lindex $span 1])}]
+      }
+      if {$y < $top} {
+        fail [format "%s is not covered at x = %.3f to %.3f um from y = %.3f um, outside every pin channel" \
+          $layer [expr {$x1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y / 1000.0}]]
+      }
+    }
+  }
+  puts "lef cover: [join $cover_layers { }] covered over the outline but for $channels pin channels"
 }
 
 # LIBERTY
@@ -296,7 +428,11 @@ proc check_gds {path} {
 # CHECK
 lassign $argv kind
 switch -- $kind {
-  lef { check_lef {*}[lrange $argv 1 end] }
+  lef {
+    source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "[file dirname [file normalize [info script]]]/settings.tcl"}]
+    set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    check_lef {*}[lrange $argv 1 end]
+  }
   lib { check_lib {*}[lrange $argv 1 end] }
   corners { check_corners {*}[lrange $argv 1 end] }
   verilog { check_verilog {*}[lrange $argv 1 end] 0 }
