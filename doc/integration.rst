@@ -36,7 +36,8 @@ named, they all come from the released layout:
        ``SIGNOFF PASS``, and the sign-off's release run of the ECO's
        configuration on the same layout (``runs/release-1.1.rst``)
    * - eco-02 views
-     - ``make eco-views-compare`` on the ECO's layout (``runs/eco-02.rst``)
+     - ``make eco-views-compare`` on the ECO's layout, and ``make views``
+       run twice on the 1.0 layout (``runs/eco-02.rst``)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
@@ -67,12 +68,14 @@ for 1.1 unless this section says otherwise.
      - 4 instances added and 3 removed
    * - ``driftwood_sic.spef``
      - yes
-     - the parasitics of the rerouted nets
+     - the rerouted nets, and 1,349 other nets whose capacitance changed
+       beside them (53 by more than 0.1 fF, at most 1.78 fF)
    * - ``driftwood_sic_ss.lib``, ``driftwood_sic_ff.lib``
      - yes
-     - the same 1,091 tables; values within 6.33 ps at SS and 16.39 ps at
-       FF, the largest on ``reg_rdata[15]`` and ``reg_rdata[1]`` from
-       ``clk_reg``, whose budget is 4.5 ns
+     - the same 1,091 tables; ``reg_rdata[15]`` from ``clk_reg`` is up to
+       6.33 ps slower at SS and 2.72 ps at FF, ``reg_rdata[1]`` up to
+       2.29 ps faster at SS and 0.92 ps at FF, every other arc within
+       0.1 ps; the budget of these ports is 4.5 ns
    * - ``driftwood_sic.lef``
      - yes, placement unchanged
      - header, size and all 201 pins equal; obstructions on M2 to M7 moved
@@ -81,6 +84,17 @@ for 1.1 unless this section says otherwise.
    * - ``driftwood_sic.sdc``
      - no
      - equal
+
+The view flow repeats: the 1.0 views built twice from one layout are the
+same byte for byte (eco-02 views), so each change in the table comes from
+the ECO's layout. The model changes come from coupling, not from any wire of
+the two paths. The ECO rerouted a reset net onto the tracks next to the net
+between the ``reg_rdata[15]`` flop's inverter and its output buffer, and
+away from the output net of the ``reg_rdata[1]`` flop. The flow's
+extraction counts coupling as capacitance to ground, which gives the first
+net 1.07 fF more and the second 0.35 fF less. The ``clk_reg`` tree is
+unchanged. An earlier comparison gave 16.39 ps at FF because it took two
+tables with different load breakpoints point by point.
 
 A chip placed from the 1.0 abstract keeps its floorplan, pin access and
 supply connections. Its timing and its merged GDS must be run again with

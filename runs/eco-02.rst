@@ -186,8 +186,94 @@ the same, but the obstructions on M2 to M7 follow the block's wires and
 moved where the 18 nets were rerouted (301 changed lines). The chip blocks
 M1 to M7 over the whole outline (integration notes, Routing layers), so the
 change does not reach it. The largest model changes are on ``reg_rdata[15]``
-and ``reg_rdata[1]`` from ``clk_reg``, against a budget of 4.5 ns; we have
-not traced which rerouted wire moves them.
+and ``reg_rdata[1]`` from ``clk_reg``, against a budget of 4.5 ns. The next
+section traces them.
+
+Model changes
+~~~~~~~~~~~~~
+
+The view generation repeats. We built the 1.0 views twice from one database
+(``make views VIEWS_DIR=build/views_a`` and ``VIEWS_DIR=build/views_b``,
+2 threads), and every view came out byte-identical, also to the release-1.0
+views, which were written with 4 threads. Only the stamp files differ, since
+they name their folder. The ECO's views built again were also identical to
+those compared above. The differences therefore come from the layout.
+
+The FF figure of 16.39 ps was not a timing change. The model writer picks
+the load breakpoints of each table from its values, and the early
+``cell_fall`` of ``reg_rdata[15]`` has 11.52 fF as its fourth load point in
+the 1.0 model and 23.04 fF in the 1.1 model. The comparison took the values
+by position, so it set 159.16 ps at 11.52 fF against 175.54 ps at 23.04 fF.
+``scripts/view_compare.py`` now compares two tables at the breakpoints of
+both, by the timer's linear interpolation:
+
+.. code-block:: text
+
+   ok:   lib ss: the same 1091 tables, 0 of them on other breakpoints; values differ by at most 6.33 ps (cell_rise of reg_rdata[15] from clk_reg, rising_edge, late)
+   ok:   lib ff: the same 1091 tables, 1 of them on other breakpoints; values differ by at most 2.723 ps (cell_fall of reg_rdata[15] from clk_reg, rising_edge, early)
+
+The real change comes from a neighbouring wire. The ECO rerouted
+``net7152``, a long buffered reset net that lost a load, in full. Its new M6
+run lies on the track next to ``net2992`` for 9.12 um, and its new M4 run on
+the next track for 4.99 um. ``net2992`` joins the inverter ``_102125_``
+behind the flop ``u_regport.reg_rdata[15]`` to ``rebuffer2992`` and the
+output buffer. Its own wires are unchanged (the same resistances in the
+SPEF), but the flow's extraction for timing counts coupling as capacitance
+to ground, so ``net2992`` rose from 6.635 to 7.705 fF. The old M6 run of
+``net7152`` lay beside ``_011835_``, the output of the flop of
+``reg_rdata[1]``, which lost 0.35 fF, so that arc became faster. Every net
+of the ``clk_reg`` tree kept its capacitance to 0.001 fF, and the clock
+arrives at both flops at the same time in 1.0 and 1.1.
+
+Wires of 1.1 that the ECO laid beside ``net2992``, from the two
+``final.def`` files:
+
+.. code-block:: text
+
+   net7152  M6 (5.868,59.984)-(15.468,59.984)  beside net2992 M6 (1.020,60.048)-(14.988,60.048): 9.120 um at 0.064 um
+   net7152  M4 (15.468,60.012)-(20.457,60.012) beside net2992 M4 (14.988,60.060)-(20.892,60.060): 4.989 um at 0.048 um
+   _014220_ M4 (14.844,60.156)-(17.532,60.156) beside net2992 M4 (14.988,60.060)-(20.892,60.060): 2.544 um at 0.096 um
+   removed: net7152 M4 (21.084,60.060)-(27.405,60.060), 3.168 um at 0.096 um
+
+The late path to ``reg_rdata[15]`` at SS, 1.0 then 1.1, in the model's
+constraints:
+
+.. code-block:: text
+
+        2    6.511   69.243  124.095  195.958 v u_regport.reg_rdata[15]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+        1    7.142   67.991   51.870  250.138 ^ _102125_/Y (INVx2_ASAP7_75t_R)
+                     68.508    3.467  253.605 ^ rebuffer2992/A (BUFx2_ASAP7_75t_R)
+                                      335.429   data arrival time
+
+        2    6.518   69.285  124.120  195.983 v u_regport.reg_rdata[15]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+        1    8.212   75.990   55.411  253.706 ^ _102125_/Y (INVx2_ASAP7_75t_R)
+                     76.669    4.215  257.921 ^ rebuffer2992/A (BUFx2_ASAP7_75t_R)
+                                      342.066   data arrival time
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late clock-to-output at 0 ps and the first load
+     - 1.0
+     - 1.1
+   * - ``reg_rdata[15]``, SS, rise and fall
+     - 305.17 and 293.56 ps
+     - 311.50 and 298.87 ps
+   * - ``reg_rdata[15]``, FF, rise and fall
+     - 150.04 and 148.01 ps
+     - 152.75 and 150.70 ps
+   * - ``reg_rdata[1]``, SS, rise and fall
+     - 329.86 and 319.23 ps
+     - 327.80 and 316.95 ps
+   * - ``reg_rdata[1]``, FF, rise and fall
+     - 162.61 and 160.29 ps
+     - 161.70 and 159.38 ps
+
+Every other arc moved by less than 0.1 ps. The coupling reaches further
+than the models show: of the nets that the ECO stage did not reroute, 1,349
+changed capacitance in the SPEF, 53 of them by more than 0.1 fF and the
+most by 1.78 fF (``net6584``). The 1.1 parasitics therefore differ from
+those of 1.0 beyond the rerouted nets.
 
 Not checked
 -----------
@@ -197,3 +283,7 @@ Not checked
 * The RTL check rests 1,704 compare points on random cycles, as in 1.0.
 * The equivalence checker's attempt on the ECO's final netlist is in
   ``tools/README.rst``.
+* The views come from the flow's extraction, which counts coupling as
+  capacitance to ground. No run has timed 1.0 or 1.1 with coupling and
+  crosstalk, so the change beside ``net2992`` is given only as that
+  extraction sees it.
