@@ -162,3 +162,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +22.6 SS, +5.8 FF
      - 0
      - 0 (further seeds: M4.S.2 markers in the SRAM abstracts)
+   * - `views-01 <views-01.rst>`_
+     - covered abstract from the 1.0 and 1.1 layouts, equal line for line
+     - 3
+     -
+     -
+     -
+     -
+     -
+     -
+     -

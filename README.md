@@ -126,6 +126,16 @@ abstract LEF, Liberty timing models at SS and at FF (each from a session with
 one corner loaded and an SDC without driving cells), the netlist with and
 without supply pins, the SPEF and a standalone SDC.
 
+The flow reads its settings from the file that `FLOW_SETTINGS` names
+(default `flow/settings.tcl`). Where that file sets `abstract_cover_layers`
+(for example `{M1 M2 M3 M4 M5 M6 M7}`), the abstract obstructs those layers
+over the whole outline, except a notch at each pin that leaves the layer's
+spacing to wide metal around the pin and opens to the nearest edge, and
+the implant layers over the outline. Such an abstract stays equal under an
+ECO that keeps the pins, and the view check then fails on any gap in the
+cover or any obstruction in a pin's notch. The 1.x settings leave it unset,
+so their abstract follows the block's own shapes.
+
 ## RTL freeze
 
 The RTL is frozen (specification, section RTL freeze). The outline is
