@@ -102,3 +102,8 @@ set scan_en_buffer BUFx4f_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_gate_placement 1  ;# clock gates to the centre of their registers before the tree
+
+# VIEWS
+# The abstract covers the outline on every signal layer, with a notch at each pin, so that a change
+# that keeps the pins leaves it equal.
+set abstract_cover_layers {M1 M2 M3 M4 M5 M6 M7}

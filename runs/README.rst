@@ -170,6 +170,8 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +3.4 (flow)
      - 0
      - +14.4 SS, +5.1 FF
+     -
+     -
    * - `views-01 <views-01.rst>`_
      - covered abstract from the 1.0 and 1.1 layouts, equal line for line
      - 3
