@@ -224,6 +224,17 @@ model-check:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
+# SHARE OF THE STATIC DROP
+# The chip adds its own drop at the M9 pins to the block's, within 3% a rail. ir-share holds the
+# sign-off's drop to the block's share of it, unless the pending list names the supply.
+IR_SHARE_PCT = 1.5
+IR_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
+
+.PHONY: ir-share
+
+ir-share:
+	python3 scripts/check_ir_share.py $(IR_REPORT) $(IR_SHARE_PCT) $(CHECK_PENDING)
+
 # ROUTED LAYOUT
 # The check reads the last stage, the ECO on the routed layout.
 route-check: eco
