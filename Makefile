@@ -224,6 +224,28 @@ model-check:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
+# STATIC DROP ESTIMATE
+# ir-estimate solves the placed layout's grid in an openroad session of its own, fed over the M9
+# pins, at the instance power of a sign-off run (IR_POWER, its power/instances.tsv) mapped onto the
+# layout by name, lane or cell. Standard cells are scaled by IR_CELL_SCALE for the tree and repair
+# buffers still to come (1.35 is release 1.0's routed over placed cell power).
+IR_POWER ?=
+IR_CELL_SCALE ?= 1.35
+IR_DIR = $(BUILD)/ir-estimate
+
+.PHONY: ir-estimate
+
+ir-estimate: $(PLACED_DEF)
+	@test -n "$(IR_POWER)" || { echo "ir-estimate: IR_POWER must name a sign-off run's power/instances.tsv"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	python3 scripts/ir_power_map.py $(IR_POWER) $(PLACED_DEF) $(SIGNOFF_CONFIG) $(IR_CELL_SCALE) $(IR_DIR)/power.tsv
+	DEF=$(PLACED_DEF) POWER_TSV=$(IR_DIR)/power.tsv OUT=$(IR_DIR) openroad -no_splash -threads 1 -exit \
+		scripts/ir_estimate.tcl > $(IR_DIR)/log 2>&1 || { tail -20 $(IR_DIR)/log; exit 1; }
+	@cat $(IR_DIR)/summary.txt
+
+clean::
+	rm -rf $(IR_DIR)
+
 # SHARE OF THE STATIC DROP
 # The chip adds its own drop at the M9 pins to the block's, within 3% a rail. ir-share holds the
 # sign-off's drop to the block's share of it, unless the pending list names the supply.
