@@ -8,7 +8,18 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset 2.0
+if {[info exists m6_bands]} {
+  foreach band $m6_bands {
+    lassign $band offset sets
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $offset -number_of_straps $sets
+  }
+}
+if {[info exists m8_sets]} {
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
+    -offset $m8_offset -number_of_straps $m8_sets
+} else {
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset 2.0
+}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -20,8 +31,13 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
 # The M8 to M9 mesh keeps this cut pitch, since the default array breaks the V8 spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name macros -macro -default -voltage_domains CORE \
+  -halo [expr {[info exists macro_grid_halo] ? $macro_grid_halo : $macro_halo}]
 add_pdn_connect -grid macros -layers {M4 M5}
+if {[info exists macro_m5_pitch]} {
+  add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 
 pdngen
 

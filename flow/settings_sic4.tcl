@@ -66,3 +66,25 @@ set scan_exempt {u_rst_sync.* u_rst_reg_sync.* u_rst_port_sync.*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_en_fanout 32
 set scan_en_buffer BUFx4f_ASAP7_75t_R
+
+# POWER GRID (2.0)
+# The SRAMs stand flush with the north and south edges, within a band of the tallest edge macro
+# and its halo. There the M6 straps are doubled, half a pitch apart, and the M8 straps are left
+# out, because pdngen drops every M6 to M9 stack within 1 um of an M8 strap (M8 wide-metal
+# spacing), which had left the SRAMs' own M6 straps without a stack.
+set sram_band [expr {11.2 + $macro_halo}]
+set m6_band_offset [expr {$m6_offset + $m6_pitch / 4}]
+set north_band_offset [expr {$m6_band_offset + $m6_pitch * floor(($core_height - $sram_band - $m6_band_offset) / $m6_pitch)}]
+set m6_bands [list \
+  [list $m6_band_offset [expr {int(ceil(($sram_band - $m6_band_offset) / $m6_pitch))}]] \
+  [list $north_band_offset [expr {int(floor(($core_height - $north_band_offset - ($m6_pitch + $m6_width) / 2) / $m6_pitch)) + 1}]]]
+set m8_offset [expr {2.0 + $m8_pitch}]
+set m8_sets [expr {int(floor(($core_height - $sram_band - 1.0 - $m8_offset - 2 * $mesh_width - $mesh_spacing) / $m8_pitch)) + 1}]
+
+# Over each SRAM, wide M5 straps of each net 1.2 um apart tap every M4 supply pin at most 0.6 um
+# from any point of it. The grid's halo is narrower than the placement halo, so that the core M5
+# straps still reach the rails of the row beside the macro.
+set macro_grid_halo 0.5
+set macro_m5_width 0.312
+set macro_m5_pitch 1.2
+set macro_m5_offset 0.3
