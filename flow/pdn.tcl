@@ -31,12 +31,13 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
 # The M8 to M9 mesh keeps this cut pitch, since the default array breaks the V8 spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
-define_pdn_grid -name macros -macro -default -voltage_domains CORE \
-  -halo [expr {[info exists macro_grid_halo] ? $macro_grid_halo : $macro_halo}]
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
-if {[info exists macro_m5_pitch]} {
-  add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
-  add_pdn_connect -grid macros -layers {M5 M6}
+if {[info exists macro_m5_cells]} {
+  define_pdn_grid -name sram_straps -macro -cells $macro_m5_cells -voltage_domains CORE -halo $macro_grid_halo
+  add_pdn_stripe -grid sram_straps -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
+  add_pdn_connect -grid sram_straps -layers {M4 M5}
+  add_pdn_connect -grid sram_straps -layers {M5 M6}
 }
 
 pdngen

@@ -81,9 +81,11 @@ set m6_bands [list \
 set m8_offset [expr {2.0 + $m8_pitch}]
 set m8_sets [expr {int(floor(($core_height - $sram_band - 1.0 - $m8_offset - 2 * $mesh_width - $mesh_spacing) / $m8_pitch)) + 1}]
 
-# Over each SRAM, wide M5 straps of each net 1.2 um apart tap every M4 supply pin at most 0.6 um
-# from any point of it. The grid's halo is narrower than the placement halo, so that the core M5
-# straps still reach the rails of the row beside the macro.
+# Over the small SRAMs and the register files, wide M5 straps of each net 1.2 um apart tap every
+# M4 supply pin at most 0.6 um from any point of it. The rings, crossed by eight M6 straps of each
+# net, keep the 1.x straps and leave M5 free over them. The grid's halo is narrower than the
+# placement halo, so that the core M5 straps still reach the rails of the row beside the macro.
+set macro_m5_cells {fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64}
 set macro_grid_halo 0.5
 set macro_m5_width 0.312
 set macro_m5_pitch 1.2
