@@ -349,8 +349,9 @@ sic4-%: sic4-src
 
 # 2.0 alone: its own checks, the whole sign-off run, and the block's share of the supply drop,
 # which the specification sets below the configuration's limit.
-SIC4_IR_SHARE_PCT = 1.5
-
 sic4-signoff: sic4-src
 	$(SIC4_MAKE) own-signoff-checks
-	signoff run $(SIC4_CONFIG) $(if $(RECORD),--record)
+	status=0; \
+	signoff run $(SIC4_CONFIG) $(if $(RECORD),--record) || status=1; \
+	$(SIC4_MAKE) ir-share || status=1; \
+	exit $$status
