@@ -152,3 +152,75 @@ hold at SS, TT and FF are timed on every register and macro pin.
      - After the clear, TX beats are captured at once, and an RX beat may set
        the grid only 6 cycles later, when its whole TX window was open.
      - ``starts`` (first TX beat ahead of the first RX beat)
+
+Release 2.0
+-----------
+
+The four-lane derivative keeps the function and the targets of 1.x on a
+larger outline, so its risks are those of size and length. Each row names the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Risk
+     - Severity
+     - Answer
+     - Covered by
+   * - D2-1
+     - A fourth lane and a longer outline stretch the broadcast paths (the
+       subband buses, the product bus, the normalized step and the sequencer
+       state), which 1.x met with 13 ps to spare.
+     - serious
+     - Two lanes on each side of the centre band, so the farthest lane is
+       two columns from it; the broadcast registers are copied again for
+       four lanes, each copy between its register and its lane.
+     - setup at SS on every path and the cloning report in the whole
+       sign-off run (``runs/signoff-05.rst``); the routed worst paths in
+       ``runs/place-04.rst``
+   * - D2-2
+     - The adaptation step and the reciprocal slots were scheduled for three
+       lanes; a fourth lane adds requests to the shared reciprocal.
+     - serious
+     - E requests on fc 0 mod 8 and R requests on fc 4 mod 8 serve up to six
+       lanes; the step budget of 192 cycles does not depend on the lane
+       count.
+     - 2.0 bench at four lanes, adaptation 141 cycles bit-exact against the
+       model (``runs/signoff-05.rst``, bench and goals); one request a cycle
+       on its slot at LANES 2 to 6 (``make lanes``)
+   * - D2-3
+     - The chip adds its own drop at the M9 pins to the block's, within 3% a
+       rail, and a chip feed alone reads over 1% at this power density; the
+       1.x grid on the 2.0 outline dropped 3.79% on VSS.
+     - serious
+     - The specification gives the block 1.5% a rail; the 2.0 grid taps the
+       SRAM supply pins with dense M5 and doubled M6 straps where the 1.x map
+       had its worst points.
+     - ir check of the whole sign-off run and ``make ir-share`` on its report
+       (``runs/signoff-05.rst``)
+   * - D2-4
+     - Spare flops added for metal-only changes could leave full scan, shift
+       on a chain of their own, or hang on a gated branch.
+     - moderate
+     - Spare flops are added before the stitching, on the free ``clk`` tree,
+       and join the chains by location.
+     - layout check (every flop on a chain, spare flops on free leaves) and
+       the scan shift of the final netlist in ``make sic4-signoff``
+       (``runs/signoff-05.rst``); layout equivalence with spare flops as the
+       only unpaired registers (``runs/spares-01.rst``)
+   * - D2-5
+     - Shared flow scripts changed for 2.0 could move the released 1.x
+       layouts.
+     - serious
+     - Every 2.0 change is switched on by the 2.0 settings file alone; 1.x
+       reads ``flow/settings.tcl``.
+     - ``make signoff`` from a clean checkout rebuilds 1.0 and 1.1 and their
+       record and ``[frozen]`` checks judge them (``runs/signoff-05.rst``)
+   * - D2-6
+     - At four lanes the block is larger than the plan's 88,000 placed cells.
+     - moderate
+     - The size is stated and derived in the specification (Release 2.0,
+       Size); the size check holds synthesis to its ceiling.
+     - size check of the whole sign-off run (``runs/signoff-05.rst``)
