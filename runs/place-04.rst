@@ -1,0 +1,90 @@
+place-04: the four-lane derivative through routing and fill
+===========================================================
+
+We ran ``make sic4-fill`` (8 threads) on commit a15024d, with the 2.0 outline,
+the spare cells, the clock gates placed at their registers and the 2.0 power
+grid, and then ``make sic4-own-checks``. The same layout inputs are in the
+clean-checkout run of ``runs/signoff-05.rst``. An earlier pass with the 1.x
+grid and without spare cells or gate placement (the layout of the first 2.0
+sign-off run, see ``runs/signoff-05.rst``) gave +7.3 ps at SS after the ECO
+stage.
+
+Floorplan
+---------
+
+The outline is 347.652 um by 87.21 um (323 rows by 6,438 sites), derived in
+the specification (Release 2.0, Floorplan). The floorplan stage sized the
+columns from the four-lane netlist::
+
+    column band       cells   6963.6 um2, macros 1238.5 um2, 176.13 um wide
+    column g_lane[0]  cells   1621.1 um2, macros  321.9 um2,  41.39 um wide
+    column g_lane[3]  cells   1611.3 um2, macros  321.9 um2,  41.16 um wide
+    west strip 6.70 um, lanes 41.36 um each, centre band 175.50 um (50% of 347.65)
+
+Lanes 0 and 1 stand west of the band and lanes 2 and 3 east of it
+(``doc/floorplan-2.0.png``). The cloning step copied 163 broadcast registers
+into 586 copies (426 at three lanes), one for each lane beyond the one that
+keeps the original.
+
+Placement and routing
+---------------------
+
+The worst paths after placement, with ideal clocks, are inside units, not on
+the broadcast buses::
+
+     slack  start -> end
+     -23.8  u_basis.cross_ii[75] -> u_basis.p_re[47]
+     -18.1  g_lane[3].u_lane.fmac_s1_w_re[2] -> g_lane[3].u_lane.fmac_s2_ac_lo[18]
+     -16.1  u_sfb.u_fft.step[0] -> u_sfb.u_fft.pp_mid[20]
+
+Global routing began with 2,455 tracks of overflow on 1,842 edges (573 on
+540 at three lanes), mostly on M5 over the small SRAMs, where the 2.0 grid
+runs its dense straps, and ended with none after rip-up. Detailed routing
+and the ECO stage left no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow extraction after routing)
+     - 1.0
+     - 2.0
+   * - placed cells
+     - 91,968
+     - 104,910 (1,008 spare)
+   * - placed WNS at SS, ideal clocks
+     - -20.7 ps
+     - -23.8 ps
+   * - tree repaired, setup / hold SS / hold FF
+     - +1.5 / +21.2 / +5.5 ps
+     - +11.8 / +15.5 / +5.2 ps
+   * - global route repaired
+     - +7.2 / +22.0 / +5.5 ps
+     - +7.1 / +18.4 / +5.5 ps
+   * - after the ECO stage
+     - +8.4 / +22.1 / +5.6 ps
+     - +7.2 / +17.4 / +5.8 ps
+   * - routed cells, SLVT share
+     - 95,847, 0.1%
+     - 109,118, 7.5%
+   * - global-route wire length
+     - 718,140 um
+     - 845,876 um
+   * - router violations
+     - 0
+     - 0
+
+Own checks
+----------
+
+All pass: stage spread at most 7.5 ps in every lane, ``clk`` skew 28.7 ps at
+SS and 23.1 ps at FF (earliest a spare flop on its leaf, latest the
+``u_afb_tx`` tap macro's clock pin), SLVT 7.5%, every copy serves more than
+one lane, routed utilization 62.0%, 8 chains of 2,154 flops with every flop
+on a chain but the six exempt ones, and 1,008 spare cells in 56 groups with
+the 112 spare flops on leaves of the free tree.
+
+The skew is close to the 30 ps aim. With gate placement and no spare cells
+it was 21.2 ps (clock-tree trial of the same outline), and the spare flops,
+which hang on leaves up to 46 um away, now set the earliest arrival. The SLVT
+share rose from 1 to 7.5% with the dense M5 straps, which took routing
+tracks from the logic over the small SRAMs.
