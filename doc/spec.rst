@@ -774,3 +774,93 @@ the Floorplan derives it from 63% utilization: a die equal to the core,
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and its commit message gives that reason.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block at the four lanes that the plan sizes, for an uplink
+of four subbands (30.72 MHz). Function, ports, clocks, formats, latencies,
+modes and timing targets are those of release 1.1. The sources are the 1.1
+RTL with ``LANES`` set to 4 (``sic4/``), and the layout has its own outline,
+floorplan and settings (``flow/settings_sic4.tcl``). Release 1.x is built and
+judged as before.
+
+Size
+~~~~
+
+Synthesis of the four-lane RTL gives 98,374 cells (16,540 registers,
+16,124.8 um2 with the 14 macros). With the spare cells the placed layout
+holds about 105,000 cells and the routed one about 108,400, inside the size
+check's ceiling of 176,000 but 23% above the plan's 88,000: a lane is about
+13,000 placed cells, and the plan's estimate did not count scan, the copies of
+the broadcast registers or the hold buffers at the macros.
+
+Floorplan
+~~~~~~~~~
+
+The outline is derived by the rule of the 1.x Floorplan section, from the
+four-lane netlist with the spare cells in:
+
+* cell area of the netlist: 13,705.2 um2 (macros 2,525.9 um2);
+* growth to placement as measured on 1.x, 14.5%, and the spare cells,
+  132.3 um2, so 15,824.8 um2;
+* clock tree and later repair: 3% of the netlist area, 411.2 um2;
+* hold buffers on the 925 macro inputs: five buffers of 0.0729 um2 each,
+  337.2 um2;
+* (16,573.1 + 2,525.9) / 0.63 = 30,316 um2, which at 4:1 gives 323 rows of
+  0.27 um (87.21 um) by 6,438 sites of 0.054 um (347.65 um).
+
+The die equals the core: 347.652 um by 87.21 um, 30,318.7 um2.
+
+.. figure:: floorplan-2.0.png
+   :width: 100%
+
+   Placement of the 2.0 layout coloured by unit, drawn by ``make
+   sic4-floorplan-picture``.
+
+The columns follow the 1.x rule, sized from what each holds at one density: a
+west strip of 6.70 um for ``u_regport`` and ``u_regs``, four lane columns of
+41.36 um and a centre band of 175.50 um (50% of the width). The transmit
+analysis stands by the north pins, receive analysis and synthesis by the south
+pins, and the register strip on the west edge, as in 1.x.
+
+The fourth lane goes west of the band, next to lane 0, so that two lanes stand
+on each side of it (lanes 0 and 1 west, lanes 2 and 3 east). The subband buses
+and the product bus leave the band at both of its edges, and the normalized
+step and the sequencer state leave ``u_seq`` and ``u_recip`` in its middle,
+so the farthest lane is two lane columns from the band on either side. With
+three lanes on one side the farthest lane would stand three columns away,
+about 41 um further from the basis generator and the reciprocal. The register
+strip reaches the two west lanes directly and the east lanes through the band,
+as in 1.x.
+
+The broadcast registers are copied again for four lanes by the cloning step
+(``flow/clone.tcl``), one copy for each lane beyond the one that keeps the
+original, placed between the register and its lane's loads.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only changes stand in 56 groups on a 14 by 4 grid over
+the core, 1,008 cells in all (0.93% of the routed cells, 132.3 um2). Each
+group holds NAND2, NOR2, inverter and buffer cells of two strengths, an AO22
+of two strengths as a mux (the kit has no two-input mux), AOI21, AOI22, OAI21
+and OAI22, two scan flops and two tie cells. Cells are named
+``spare_cCCrR_FUNCTION`` after their group's column and row, and the clone
+stage lists them in ``reports/spares.txt``.
+
+Spare gates have their inputs tied low and their outputs open, and are held
+by ``dont_touch``. Spare flops are not held, since that stops the tree
+builder. Their clock pins are on ``clk`` before the tree is built, so each
+ends on a leaf of the free tree near it, their D is tied, and the scan
+stitching puts them on the chains by location. A metal-only change then
+rewires D and Q alone and leaves the clock tree and the chains as they are.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gate is placed at the centre of its registers before the tree is
+built, so that the free tree reaches every gate at one depth and each gated
+branch starts where its registers are. In 1.x the branches of lane 0 and
+``u_afb_tx`` sat behind two more buffers of the free tree than the others and
+started 15 to 18 ps late.

@@ -83,8 +83,10 @@ one lane, routed utilization 62.0%, 8 chains of 2,154 flops with every flop
 on a chain but the six exempt ones, and 1,008 spare cells in 56 groups with
 the 112 spare flops on leaves of the free tree.
 
-The skew is close to the 30 ps aim. With gate placement and no spare cells
-it was 21.2 ps (clock-tree trial of the same outline), and the spare flops,
-which hang on leaves up to 46 um away, now set the earliest arrival. The SLVT
+The skew is close to the 30 ps aim. The clock-tree trial of this outline
+read 21.2 ps with gate placement alone, and a pass with the spare cells and
+the 1.x grid 23.9 ps. Here the earliest arrival is a spare flop, and spare
+flops hang on leaves up to 46 um away, so they are the first place to look if
+the skew grows. The SLVT
 share rose from 1 to 7.5% with the dense M5 straps, which took routing
 tracks from the logic over the small SRAMs.
