@@ -182,3 +182,23 @@ sign-off run recorded (``make signoff RECORD=1``).
      -
      -
      -
+   * - `synth-03 <synth-03.rst>`_
+     - synthesis of 2.0
+     - 4
+     - 98,374
+     - 16,125
+     - -22 (estimate)
+     -
+     -
+     -
+     -
+   * - `place-04 <place-04.rst>`_
+     - 2.0 through routing and fill, spare cells, placed clock gates, 2.0 grid
+     - 4
+     - 109,118
+     -
+     - +7.2 (extracted)
+     - 0
+     - +17.4 SS, +5.8 FF
+     - 0
+     - 0

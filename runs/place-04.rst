@@ -73,6 +73,12 @@ and the ECO stage left no violation.
      - 0
      - 0
 
+The routed picture (``make sic4-picture``) shows the upper signal layers
+densest over the west lanes and the band, and the east lanes' column lighter
+above the logic, with the lanes' macros clear at the north edge. The
+placement picture shows each lane compact in its column and the band's units
+in the order of the 1.x layout.
+
 Own checks
 ----------
 
