@@ -8,10 +8,11 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
-if {[info exists m6_bands]} {
-  foreach band $m6_bands {
-    lassign $band offset sets
-    add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $offset -number_of_straps $sets
+if {[info exists m6_band_straps]} {
+  foreach strap $m6_band_straps {
+    lassign $strap net offset
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $offset -number_of_straps 1 \
+      -nets $net
   }
 }
 if {[info exists m8_sets]} {

@@ -73,18 +73,24 @@ set scan_en_buffer BUFx4f_ASAP7_75t_R
 # out, because pdngen drops every M6 to M9 stack within 1 um of an M8 strap (M8 wide-metal
 # spacing), which had left the SRAMs' own M6 straps without a stack.
 set sram_band [expr {11.2 + $macro_halo}]
-set m6_band_offset [expr {$m6_offset + $m6_pitch / 4}]
-set north_band_offset [expr {$m6_band_offset + $m6_pitch * floor(($core_height - $sram_band - $m6_band_offset) / $m6_pitch)}]
-set m6_bands [list \
-  [list $m6_band_offset [expr {int(ceil(($sram_band - $m6_band_offset) / $m6_pitch))}]] \
-  [list $north_band_offset [expr {int(floor(($core_height - $north_band_offset - ($m6_pitch + $m6_width) / 2) / $m6_pitch)) + 1}]]]
+set m6_edge_clearance 1.2  ;# room for the router between the north pins on M7 and the top strap's stacks
+set m6_band_straps {}
+foreach {low high} [list 0.0 $sram_band [expr {$core_height - $sram_band}] [expr {$core_height - $m6_edge_clearance}]] {
+  set index 0
+  for {set y [expr {$m6_offset + $m6_pitch / 4}]} {$y + $m6_width / 2 <= $high} {set y [expr {$y + $m6_pitch / 2}]} {
+    if {$y + $m6_width / 2 >= $low} {
+      lappend m6_band_straps [list [expr {$index % 2 ? "VDD" : "VSS"}] $y]
+    }
+    incr index
+  }
+}
 set m8_offset [expr {2.0 + $m8_pitch}]
 set m8_sets [expr {int(floor(($core_height - $sram_band - 1.0 - $m8_offset - 2 * $mesh_width - $mesh_spacing) / $m8_pitch)) + 1}]
 
 # Over the small SRAMs and the register files, wide M5 straps of each net 1.2 um apart tap every
-# M4 supply pin at most 0.6 um from any point of it. The rings, crossed by eight M6 straps of each
-# net, keep the 1.x straps and leave M5 free over them. The grid's halo is narrower than the
-# placement halo, so that the core M5 straps still reach the rails of the row beside the macro.
+# M4 supply pin at most 0.6 um from any point of it. The rings, crossed by seven or eight M6
+# straps of each net, keep the 1.x straps and leave M5 free over them. The grid's halo is narrower
+# than the placement halo, so that the core M5 straps still reach the rails of the row beside it.
 set macro_m5_cells {fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64}
 set macro_grid_halo 0.5
 set macro_m5_width 0.312
