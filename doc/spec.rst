@@ -865,3 +865,32 @@ built, so that the free tree reaches every gate at one depth and each gated
 branch starts where its registers are. In 1.x the branches of lane 0 and
 ``u_afb_tx`` sat behind two more buffers of the free tree than the others and
 started 15 to 18 ps late.
+
+Power grid
+~~~~~~~~~~
+
+The chip's budget for static drop is 3% a rail at the block's M9 pins, and
+the block's own drop and the chip's feed to those pins add. A chip feed alone
+reads over 1% at this power density, so the 3% is split: 1.5% a rail for the
+block's grid, judged with an ideal supply along every M9 pin at the workload's
+power, and 1.5% for the chip. ``make ir-share`` holds the sign-off run's drop
+figure of each supply to the block's share (``make sic4-signoff`` runs it
+after the whole run); the sign-off limit itself stays at 3%.
+
+In 1.x the SRAM supply pins took the whole 2.91%, while no standard cell saw
+more than 1.56%. Two causes lie in the grid above M4:
+
+* Over the small SRAMs the 0.12 um M5 straps at 5.4 um pitch give a macro one
+  strap of each net, so its M4 supply pins run up to 2.7 um to reach one.
+* The grid places no M6 to M9 stack on an M6 strap within 1 um of an M8
+  strap (M8 wide-metal spacing). Eleven of the 30 M6 straps had none, among
+  them the straps over the worst SRAMs.
+
+The 2.0 grid changes only those places. Over the small SRAMs and the register
+files, wide M5 straps (0.312 um) of each net stand 1.2 um apart, in a macro
+grid of their own with a 0.5 um halo. In the 12.2 um bands where the SRAMs
+meet the north and south edges the M6 straps are doubled, half a pitch apart,
+stopping 1.2 um below the north edge so that the north pins keep their room,
+and the M8 straps are left out of the bands, which leaves three M8 strap
+pairs. The rings keep the 1.x straps. M9, the via pitches and the M8 and M9
+straps' width are those of 1.x.
