@@ -856,6 +856,28 @@ is an estimate:
   DRC and LVS stop at its pins. A chip that merges real memories in their
   place needs the block's timing, power and drop run again with them.
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is the block at four lanes, on its own outline of 347.652 um by
+87.21 um (specification, Release 2.0). It is not released, and its views are
+not yet handed off. Points that will differ from 1.x:
+
+* Outline, pin positions and supply pins follow the new outline. Pin edges,
+  layers and order by edge are those of 1.x.
+* The abstract covers the outline on M1 to M7, with a notch at each signal
+  pin that opens to the edge, so that a later metal-only change that keeps
+  the pins leaves the LEF equal.
+* The 3% static-drop budget a rail at the M9 pins is split: at most 1.5% for
+  the block and 1.5% for the chip's feed. 1.x leaves the chip 0.09% on
+  ``VDD``, which is less than a chip feed alone needs at this power density,
+  so only 2.0 is designed for this split.
+* The M8 straps are left out of the bands where the SRAMs meet the north and
+  south edges, so the block has three M8 strap pairs of each net. The M9
+  straps keep the 1.x pitch.
+* 56 groups of spare cells (1,008 cells) lie on a 14 by 4 grid for
+  metal-only changes; their names start with ``spare_``.
+
 Open at integration
 -------------------
 
@@ -863,7 +885,7 @@ These points are open until a chip-level run covers them:
 
 * No chip tool has read the views, and no chip-level timing, DRC, LVS or
   drop run includes the block.
-* The chip's share of the static drop is small, and the SRAM power it
+* The chip's share of the static drop is small in 1.x, and the SRAM power it
   rests on is an estimate.
 * Routing over the block on M8 and M9, a mirrored instance, and instances
   side by side are unchecked.
