@@ -864,7 +864,7 @@ Release 2.0 is the block at four lanes, on its own outline of 347.652 um by
 not yet handed off. Points that will differ from 1.x:
 
 * Outline, pin positions and supply pins follow the new outline. Pin edges,
-  layers and order by edge are those of 1.x.
+  layers are those of 1.x.
 * The abstract covers the outline on M1 to M7, with a notch at each signal
   pin that opens to the edge, so that a later metal-only change that keeps
   the pins leaves the LEF equal.
@@ -873,7 +873,7 @@ not yet handed off. Points that will differ from 1.x:
   ``VDD``, which is less than a chip feed alone needs at this power density,
   so only 2.0 is designed for this split.
 * The M8 straps are left out of the bands where the SRAMs meet the north and
-  south edges, so the block has three M8 strap pairs of each net. The M9
+  south edges, so the block has three M8 straps of each net. The M9
   straps keep the 1.x pitch.
 * 56 groups of spare cells (1,008 cells) lie on a 14 by 4 grid for
   metal-only changes; their names start with ``spare_``.
