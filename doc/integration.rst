@@ -863,7 +863,7 @@ Release 2.0 is the block at four lanes, on its own outline of 347.652 um by
 87.21 um (specification, Release 2.0). It is not released, and its views are
 not yet handed off. Points that will differ from 1.x:
 
-* Outline, pin positions and supply pins follow the new outline. Pin edges,
+* Outline, pin positions and supply pins follow the new outline. Pin edges and
   layers are those of 1.x.
 * The abstract covers the outline on M1 to M7, with a notch at each signal
   pin that opens to the edge, so that a later metal-only change that keeps

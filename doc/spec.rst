@@ -891,6 +891,6 @@ files, wide M5 straps (0.312 um) of each net stand 1.2 um apart, in a macro
 grid of their own with a 0.5 um halo. In the 12.2 um bands where the SRAMs
 meet the north and south edges the M6 straps are doubled, half a pitch apart,
 stopping 1.2 um below the north edge so that the north pins keep their room,
-and the M8 straps are left out of the bands, which leaves three M8 strap
-pairs. The rings keep the 1.x straps. M9, the via pitches and the M8 and M9
+and the M8 straps are left out of the bands, which leaves three M8 straps
+of each net. The rings keep the 1.x straps. M9, the via pitches and the M8 and M9
 straps' width are those of 1.x.
