@@ -195,10 +195,10 @@ sign-off run recorded (``make signoff RECORD=1``).
    * - `place-04 <place-04.rst>`_
      - 2.0 through routing and fill, spare cells, placed clock gates, 2.0 grid
      - 4
-     - 109,118
+     - 108,626
      -
-     - +7.2 (extracted)
+     - +5.8 (extracted)
      - 0
-     - +17.4 SS, +5.8 FF
+     - +21.5 SS, +5.8 FF
      - 0
      - 0

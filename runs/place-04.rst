@@ -1,7 +1,7 @@
 place-04: the four-lane derivative through routing and fill
 ===========================================================
 
-We ran ``make sic4-fill`` (8 threads) on commit a15024d, with the 2.0 outline,
+We ran ``make sic4-fill`` (6 threads) on commit 7746f38, with the 2.0 outline,
 the spare cells, the clock gates placed at their registers and the 2.0 power
 grid, and then ``make sic4-own-checks``. The same layout inputs are in the
 clean-checkout run of ``runs/signoff-05.rst``. An earlier pass with the 1.x
@@ -33,11 +33,11 @@ The worst paths after placement, with ideal clocks, are inside units, not on
 the broadcast buses::
 
      slack  start -> end
-     -23.8  u_basis.cross_ii[75] -> u_basis.p_re[47]
-     -18.1  g_lane[3].u_lane.fmac_s1_w_re[2] -> g_lane[3].u_lane.fmac_s2_ac_lo[18]
-     -16.1  u_sfb.u_fft.step[0] -> u_sfb.u_fft.pp_mid[20]
+     -22.0  g_lane[3].u_lane.fmac_s1_w_re[2] -> g_lane[3].u_lane.fmac_s2_ac_lo[18]
+     -21.8  g_lane[2].u_lane.fmac_s2_bd_lo[9] -> g_lane[2].u_lane.fmac_s3_prod_re[32]
+     -21.4  u_recip.error1_s9[2] -> u_recip.up2_s10
 
-Global routing began with 2,455 tracks of overflow on 1,842 edges (573 on
+Global routing began with 2,579 tracks of overflow on 1,868 edges (573 on
 540 at three lanes), mostly on M5 over the small SRAMs, where the 2.0 grid
 runs its dense straps, and ended with none after rip-up. Detailed routing
 and the ECO stage left no violation.
@@ -53,22 +53,22 @@ and the ECO stage left no violation.
      - 104,910 (1,008 spare)
    * - placed WNS at SS, ideal clocks
      - -20.7 ps
-     - -23.8 ps
+     - -22.0 ps
    * - tree repaired, setup / hold SS / hold FF
      - +1.5 / +21.2 / +5.5 ps
-     - +11.8 / +15.5 / +5.2 ps
+     - +11.4 / +18.1 / +5.0 ps
    * - global route repaired
      - +7.2 / +22.0 / +5.5 ps
-     - +7.1 / +18.4 / +5.5 ps
+     - +7.0 / +21.6 / +5.6 ps
    * - after the ECO stage
      - +8.4 / +22.1 / +5.6 ps
-     - +7.2 / +17.4 / +5.8 ps
+     - +5.8 / +21.5 / +5.8 ps
    * - routed cells, SLVT share
      - 95,847, 0.1%
-     - 109,118, 7.5%
+     - 108,626, 3.9%
    * - global-route wire length
      - 718,140 um
-     - 845,876 um
+     - 854,691 um
    * - router violations
      - 0
      - 0
@@ -82,17 +82,18 @@ in the order of the 1.x layout.
 Own checks
 ----------
 
-All pass: stage spread at most 7.5 ps in every lane, ``clk`` skew 28.7 ps at
-SS and 23.1 ps at FF (earliest a spare flop on its leaf, latest the
-``u_afb_tx`` tap macro's clock pin), SLVT 7.5%, every copy serves more than
+All pass: stage spread at most 9.0 ps in every lane, ``clk`` skew 26.1 ps at
+SS and 17.3 ps at FF (earliest a spare flop on its leaf, latest the write
+clock of lane 1's bank macro), SLVT 3.9%, every copy serves more than
 one lane, routed utilization 62.0%, 8 chains of 2,154 flops with every flop
 on a chain but the six exempt ones, and 1,008 spare cells in 56 groups with
 the 112 spare flops on leaves of the free tree.
 
 The skew is close to the 30 ps aim. The clock-tree trial of this outline
-read 21.2 ps with gate placement alone, and a pass with the spare cells and
-the 1.x grid 23.9 ps. Here the earliest arrival is a spare flop, and spare
+read 21.2 ps with gate placement alone, a pass with the spare cells and the
+1.x grid 23.9 ps, and the pass before the last change to the band straps
+28.7 ps. Here the earliest arrival is a spare flop, and spare
 flops hang on leaves up to 46 um away, so they are the first place to look if
 the skew grows. The SLVT
-share rose from 1 to 7.5% with the dense M5 straps, which took routing
-tracks from the logic over the small SRAMs.
+share is 3.9%, against 1.2% with the 1.x grid on this outline, since the
+dense M5 straps take routing tracks from the logic over the small SRAMs.
