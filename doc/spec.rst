@@ -790,7 +790,7 @@ Size
 
 Synthesis of the four-lane RTL gives 98,374 cells (16,540 registers,
 16,124.8 um2 with the 14 macros). The placed layout holds 104,910 cells, of
-which 1,008 are spare cells, and the routed one 109,118 (``runs/place-04.rst``).
+which 1,008 are spare cells, and the routed one 108,626 (``runs/place-04.rst``).
 That is inside the size check's ceiling of 176,000 and 24% above the plan's
 88,000 placed cells: the fourth lane adds about 12,000 placed cells, and the
 plan's estimate counted neither scan, nor the copies of the broadcast
