@@ -8,7 +8,9 @@ cancels the leakage into one uplink subband with a 24-coefficient cross-band
 kernel (the subband, its two neighbours and three third-order products, four
 taps each), adapted by order-2 decorrelated affine projection through a
 shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
-122.88 Msps stream. The block has three lanes and 12 SRAM macros.
+122.88 Msps stream. The released block has three lanes and 12 SRAM macros;
+release 2.0, in progress and not released, is the same block at four lanes
+and 14 SRAM macros on an outline of its own.
 
 ![Floorplan](doc/floorplan.png)
 
@@ -40,6 +42,16 @@ unchanged, `make signoff` builds its layout first, and
 database (`eco/function.tcl`) with its RTL and test changes as patches in
 `eco/`, which make applies to a copy of the sources under `build/eco/src/`,
 and `signoff/driftwood_sic_eco.toml` judges the result.
+
+**Release 2.0 is in progress and not released.** It is the 1.1 RTL at four
+lanes (`sic4/`), for an uplink of four subbands, with its own settings file
+(`flow/settings_sic4.tcl`), outline (347.652 um by 87.21 um, 30,318.7 um2,
+specification section Release 2.0), floorplan (`doc/floorplan-2.0.png`),
+spare cells, placed clock gates and a power grid designed for the block's
+1.5% share of the static drop. `signoff/driftwood_sic4.toml` judges it. Its
+figures come from the layout of commit 7746f38 (`runs/place-04.rst`,
+`runs/signoff-05.rst`). Release 1.1 remains the release, and the table below
+is its.
 
 ## Targets
 
@@ -76,12 +88,13 @@ Release 1.0's figures are in `runs/release-1.0.rst`.
 | `rtl/` | synthesizable SystemVerilog, one module per file; `rtl/macro/` holds the simulation models of the SRAM macros |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated cases (`tests/cases/`), the four-state reset bench, the lane-count sweep and the scan shift bench |
+| `tests/` | generated cases (`tests/cases/`, and `tests/cases4/` for four lanes), the four-state reset bench, the lane-count sweep and the scan shift bench |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO, fill and hand-off view scripts |
 | `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing) and the GDS merge |
 | `eco/` | the release 1.1 ECO: RTL and bench patches, the patch generator (`cone_patch.py`), the ECO script on the 1.0 database (`function.tcl`) and the open list of 1.1 (`eco/pending`) |
-| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`) and 1.1 (`driftwood_sic_eco.toml`), locked limits and the open list of 1.0 |
+| `sic4/` | release 2.0: the patches that take the 1.1 sources to four lanes and to the four-lane cases, and the open list of 2.0 (`sic4/pending`) |
+| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`), 1.1 (`driftwood_sic_eco.toml`) and 2.0 (`driftwood_sic4.toml`), locked limits and the open list of 1.0 |
 | `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
 | `runs/` | table and records of the runs, and `signoff.csv`, the recorded figures of the last whole sign-off run |
 
@@ -109,15 +122,28 @@ the random-start reset runs on the 1.0 RTL and on the copy, `signoff run
 signoff/driftwood_sic_eco.toml --only lock,design,bench`, the ECO stage on
 the layout just built with its route check, the equivalence of the patched
 netlist to the patched RTL and to the ECO's final netlist, and the ECO's GDS.
+Last, `make sic4-ci` runs for 2.0 what depends on the design or its layout:
+`signoff run --only lock,design,bench,coverage` of its configuration, the
+four-lane random-start reset and four-state runs, synthesis, the layout
+through routing, ECO and fill with the scan shift, layout and route checks
+and the own checks, `signoff run --early` on its placed layout, the
+equivalence of its synthesized netlist to the RTL and of its final netlist
+to the synthesized one, and its GDS. Any 1.x target runs for 2.0 as
+`make sic4-TARGET`, in `build/sic4/`.
 
 `make signoff` builds the 1.0 layout and the GDS from the checkout, runs the
 scan shift simulation on the final netlist, the four-state reset simulation
 and the own checks, then does the same for the ECO (`make
 eco-own-signoff-checks`, which adds the random-start reset runs at seeds 7, 3
 and 11 and at 2 and 6 lanes), and then the whole `signoff run` of both
-configurations. `make signoff RECORD=1` writes the figures of both to
-`runs/signoff.csv`. A whole run takes 30 to 40 minutes and 10 to 12 GB for
-each configuration.
+configurations, without recording, so that their record checks judge the
+rebuilt layouts against the released figures. It then signs off 2.0 (`make
+sic4-signoff`, also a target of its own): the 2.0 layout, its scan shift,
+four-state run and own checks, the whole `signoff run` of
+`signoff/driftwood_sic4.toml`, and `make ir-share` on its report, which holds
+each supply's drop to the block's 1.5% share. `make signoff RECORD=1` writes
+the figures of 2.0 alone to `runs/signoff.csv`. A whole run takes 30 to 60
+minutes and 10 to 13 GB for each configuration.
 
 `make views` writes the hand-off views of 1.0 to `build/views/`, and `make
 eco-views` those of 1.1 to `build/eco/views/` (`make eco-views-compare`
