@@ -95,97 +95,130 @@ DRC beyond the run's windows
 
 Each sign-off run's DRC judges 60 of the die's 297 windows of 10 um, drawn
 by a seed. We ran ``signoff run --only drc --seed N`` with further seeds,
-each with its own output folder, and read the windows that each drew from
-its window files (``scripts/drc_windows.py``). The 1.0 layout was judged
-first, while the ECO was built:
+each with its own output folder, and read the windows that each drew and
+its markers from its window files (``scripts/drc_windows.py``). The same
+eleven seeds were run on the 1.0 and on the 1.1 layout. A seed draws the
+same windows on both, so the running count of windows judged directly
+holds for either layout. The table lists the seeds in the order in which
+they were run on 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Layout
-     - Result
-     - Windows drawn
+     - M4.S.2 markers, 1.0 / 1.1
+     - Windows judged so far, each layout
+     - 1.1 with the unchanged windows of 1.0
+     - Changed windows first judged
    * - 0 (the sign-off runs' draw)
-     - 1.0 and 1.1
-     - no marker
-     - 1 2 8 10 11 20 22 27 34 52 54 62 73 75 78 83 87 92 94 95 100 102 114
-       118 119 121 125 128 133 135 136 146 149 154 169 177 179 181 182 195
-       205 212 213 215 219 220 223 230 234 238 243 245 247 250 252 261 262
-       272 278 286
-   * - 121131
-     - 1.0
-     - no marker
-     - 7 11 16 17 25 28 36 37 40 41 44 45 49 52 57 59 63 75 80 82 91 92 93
-       100 107 110 117 130 134 136 139 147 149 151 163 168 179 180 185 188
-       194 196 198 205 207 209 217 219 220 231 240 243 244 246 260 263 272
-       280 293 296
-   * - 148711
-     - 1.0
-     - M4.S.2 in windows 72, 236, 254
-     - 7 19 21 26 27 34 36 49 51 53 57 59 67 68 72 78 79 91 92 99 101 113
-       118 120 124 139 144 147 152 162 168 176 179 183 184 185 186 206 208
-       211 215 218 220 224 228 233 236 239 240 242 243 245 246 254 259 261
-       274 275 283 292
+     - 0 / 0
+     - 60 (20.2%)
+     - 275 (92.6%)
+     - 169 234
    * - 183114
-     - 1.0 and 1.1
-     - M4.S.2 in windows 56, 138, 203
-     - 13 16 19 21 31 35 38 43 49 55 56 60 69 73 81 90 94 102 103 117 118
-       123 125 134 138 140 141 142 152 157 159 164 166 175 187 189 190 192
-       194 197 200 203 207 210 223 225 227 237 238 240 242 248 250 253 255
-       264 265 273 276 284
-   * - 195954
-     - 1.0 and 1.1
-     - M4.S.2 in windows 39, 48, 170
-     - 1 4 9 10 11 16 21 34 36 39 41 43 48 51 53 64 67 68 75 84 86 90 92 96
-       97 103 106 112 116 124 143 145 149 150 157 163 168 170 175 178 186
-       187 188 191 195 200 210 214 216 218 226 227 234 235 246 268 272 279
-       290 295
+     - 20 / 20
+     - 112 (37.7%)
+     - 281 (94.6%)
+     - 138 166 200 203 237 264
    * - 28699
-     - 1.0
-     - M4.S.2 in windows 6, 23
-     - 0 2 3 6 9 20 23 29 43 45 46 49 50 53 54 65 66 67 79 92 96 97 101 108
-       109 111 113 115 126 129 141 149 151 154 156 160 161 167 172 173 180
-       187 190 195 200 201 204 222 232 239 242 247 250 252 261 266 274 281
-       282 283
-   * - 60523
-     - 1.0 and 1.1
-     - M4.S.2 in windows 14, 269
-     - 5 9 12 14 20 24 32 33 35 42 43 44 45 50 63 65 84 91 96 102 111 127
-       133 135 140 144 146 148 149 152 153 158 168 171 181 185 186 189 194
-       197 198 204 215 221 223 238 241 243 247 249 252 257 269 270 273 277
-       279 289 291 295
+     - 20 / 20
+     - 154 (51.9%)
+     - 285 (96.0%)
+     - 167 201 204 232
+   * - 121131
+     - 0 / 0
+     - 191 (64.3%)
+     - 288 (97.0%)
+     - 168 198 231
+   * - 195954
+     - 18 / 18
+     - 219 (73.7%)
+     - 290 (97.6%)
+     - 170 235
    * - 110784
-     - 1.0
-     - M4.S.2 in windows 15, 47, 89, 122, 155
-     - 1 7 12 15 21 27 30 33 36 42 47 51 54 69 70 76 78 81 84 89 98 99 104
-       110 118 122 130 132 153 155 157 165 173 174 180 182 190 192 194 197
-       200 202 208 216 220 224 225 237 238 241 242 245 246 258 267 272 273
-       274 280 282
+     - 44 / 44
+     - 243 (81.8%)
+     - 292 (98.3%)
+     - 165 202
+   * - 60523
+     - 30 / 30
+     - 260 (87.5%)
+     - 293 (98.7%)
+     - 171
+   * - 148711
+     - 28 / 28
+     - 276 (92.9%)
+     - 295 (99.3%)
+     - 233 236
+   * - 3704
+     - 22 / 22
+     - 286 (96.3%)
+     - 296 (99.7%)
+     - 199
+   * - 22197
+     - 24 / 24
+     - 293 (98.7%)
+     - 297 (100%)
+     - 137
+   * - 174302
+     - 0 / 0
+     - 297 (100%)
+     - 297 (100%)
+     -
 
-Windows are numbered by row from the south-west, 33 to a row. A seed draws
-the same windows on both layouts, and on 1.1 each of the three seeds found
-the markers that it found on 1.0. On 1.0 the eight draws judged 276 of the
-297 windows (92.9% of the die) at least once; windows 18 58 61 71 74 77 85
-88 105 131 137 193 199 229 251 256 271 285 287 288 294 were never drawn.
-With one deck thread a run took about 75 minutes, with six about 18.
+Windows are numbered by row from the south-west, 33 to a row. Every seed
+found on 1.1 exactly the markers that it found on 1.0. The eleven draws
+judged each of the 297 windows of both layouts at least once, so DRC now
+covers the whole die of both releases. A run took about 75 minutes with one
+deck thread, 18 with six, and 24 with four beside other work on the
+machine. A seed whose windows hold markers ends the check in a fail:
+
+.. code-block:: text
+
+   signoff run signoff/driftwood_sic_eco.toml --only drc --seed 60523 -j 4:
+   FAIL  drc          3 of 4 items passed, 1415 s
+           fail rule/M4.S.2: 30 of 'Min. horizontal spacing between M4 : 40nm' at (139.07, 0.06) in driftwood_sic, (139.10, 0.06) in driftwood_sic, (139.07, 2.75) in driftwood_sic and 27 more; stock blocks have none
+
+   scripts/drc_windows.py on the 1.1 runs of seeds 0 183114 28699 121131 195954 110784:
+   judged at least once: 243 of 297 windows (81.8%), 21890.9 of 26753.8 um2 of the die (81.8%)
+   scripts/drc_windows.py on the 1.1 runs of seeds 60523 148711 3704 22197 174302:
+   judged at least once: 206 of 297 windows (69.4%), 18558.2 of 26753.8 um2 of the die (69.4%)
 
 The 1.1 layout differs from 1.0 only around the ECO.
 ``scripts/gds_window_diff.py`` compares the two GDS files layer by layer and
 lists the windows, grown by the deck's 0.6 um margin, that a changed shape
 touches: 24 of the 297 (137 138 165 to 171, 198 to 204, 231 to 237 and
 264). The other 273 hold the same shapes in both layouts, so their 1.0
-results stand for 1.1. The four draws run on 1.1 judged 14 of the 24
-changed windows; 137, 165, 167, 199, 201, 202, 231, 232, 233 and 236 were
-not judged on 1.1. Counting the unchanged windows judged on 1.0, 268 of the
-297 windows (90.2% of the die) of the 1.1 layout have been judged at least
-once.
+results also stand for 1.1, which the fourth column counts. All 24 changed
+windows have now been judged on 1.1 itself.
 
-All 160 markers judged on 1.0 (28, 20, 18, 20, 30 and 44 in the six draws
-that found any) and the 68 judged on 1.1 are of one kind, M4.S.2, the 40 nm spacing on M4. Each marks a gap of
-24 nm, from 24 to 48 nm inside the edge of a fakeram macro (``u_afb_rx.u_taps``, ``u_afb_rx.u_ring``, ``u_afb_tx.u_ring``,
-``u_afb_tx.u_taps``, ``u_sfb.u_ring``, ``u_sfb.u_taps``), between a signal
-pin and an M4 supply stripe of the macro's own abstract:
+The runs of the first six seeds on 1.1 and all eleven on 1.0 judged the GDS
+files of an earlier build of the same commit. Those differ from the clean
+checkout's files only in the dates of the library and cell records, so every
+run judged the same shapes. ``scripts/drc_windows.py`` refuses to join runs
+whose GDS hashes differ, so the 1.1 total is the union of its two lists
+above, whose never-judged windows have none in common.
+
+All 186 markers judged on 1.0 and all 186 judged on 1.1 are of one kind,
+M4.S.2, the 40 nm spacing on M4, and the two sets are equal. They come in
+pairs, one on each side of a gap of 24 nm from 24 to 48 nm inside the edge
+of a fakeram macro, between a signal pin and an M4 supply stripe of the
+macro's own abstract. The 93 places are every such pin that the abstracts
+hold: 19 in each fakeram7_256x32 and 12 in each fakeram7_64x21. The
+fakeram7_64x28 and fakeregfile_64x64 abstracts have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Abstract
+     - Places, 1.0 and 1.1
+   * - ``u_afb_rx.u_ring``, ``u_afb_tx.u_ring``, ``u_sfb.u_ring``
+     - fakeram7_256x32
+     - 19 each
+   * - ``u_afb_rx.u_taps``, ``u_afb_tx.u_taps``, ``u_sfb.u_taps``
+     - fakeram7_64x21
+     - 12 each
 
 .. code-block:: text
 
@@ -207,12 +240,15 @@ Open at release
 ---------------
 
 The release bars of the sign-off command left no item open. The open list
-of 1.1, ``eco/pending``, keeps two:
+of 1.1, ``eco/pending``, keeps three:
 
 * ``clock_skew``: 32.7 ps at SS against the 30 ps aim.
 * ``final_netlist_equivalence``: the equivalence checker gives no answer on
   the final netlist, also on the ECO's; the open-tool check stands in
   (``make layout-equiv``, ``make eco-layout-equiv``).
+* ``drc_macro_pins``: the 186 M4.S.2 markers inside the kit's fakeram
+  abstracts, found with further seeds and outside the sign-off run's own
+  windows.
 
 Not checked in this run: 1,704 compare points of the RTL check beyond
 random simulation, and any chip-level use of the views.
