@@ -37,6 +37,11 @@ named, they all come from the released layout:
        configuration on the same layout (``runs/release-1.1.rst``)
    * - eco-02 views
      - ``make eco-views-compare`` on the ECO's layout (``runs/eco-02.rst``)
+   * - DRC seeds
+     - ``signoff run --only drc`` with eleven seeds beyond the sign-off run's
+       own on the 1.0 and on the 1.1 layout, which together judged every
+       window of both (release-1.1 record, section DRC beyond the run's
+       windows)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
@@ -61,7 +66,8 @@ for 1.1 unless this section says otherwise.
      - 1.1 against 1.0 (eco-02 views)
    * - ``driftwood_sic.gds``
      - yes
-     - the ECO's cells and rerouted wires
+     - the ECO's cells and rerouted wires; DRC on every window finds the
+       markers of 1.0 and no other (DRC seeds)
    * - ``driftwood_sic.v``, ``driftwood_sic_pg.v``
      - yes
      - 4 instances added and 3 removed
@@ -108,9 +114,9 @@ check is deleted, so the next ``make views`` writes it again.
      - the layout, with the kit's cell layouts merged in and the SRAMs as
        black boxes
      - a GDSII header
-     - release-1.0 DRC on 60 of the die's 297 windows of 10 um, and LVS by
-       tracing the metal to the cells' pins (no device extraction, nothing
-       inside the SRAMs)
+     - DRC on all 297 windows of 10 um, 60 in release-1.0 and the rest with
+       the DRC seeds, and release-1.0 LVS by tracing the metal to the cells'
+       pins (no device extraction, nothing inside the SRAMs)
    * - ``driftwood_sic.lef``
      - abstract: outline, 201 pins, obstructions
      - macro name and size, pins equal to the database's ports, obstructions
@@ -158,8 +164,9 @@ What no run has checked:
   timing with a flat timing of the block in a chip.
 * There is no TT model and no model or written constraint of the shift mode.
 * The models carry no power. The block's power is given under Power.
-* DRC covered 60 of 297 windows. LVS traced metal to pins, and the SRAMs are
-  black boxes in it.
+* No single run judged DRC on the whole die. The sign-off run judges 60 of
+  the 297 windows, and the DRC seeds judged all 297 between them. LVS
+  traced metal to pins, and the SRAMs are black boxes in it.
 * The kit has no antenna rules, so antenna was not checked, also not at the
   block's pins.
 
@@ -857,6 +864,7 @@ These points are open until a chip-level run covers them:
   pattern generation and fault coverage are unchecked.
 * The SRAMs are abstracts with typical timing only. In the block's GDS they
   are black boxes that keep their LEF pins, and there the kit's abstracts
-  put each M4 signal pin 24 nm from an M4 supply stripe of the same macro,
-  which DRC beyond the sign-off's own windows reports as M4.S.2
-  (release-1.1). A chip GDS with real SRAM layouts replaces those cells.
+  put 19 M4 signal pins of each fakeram7_256x32 and 12 of each
+  fakeram7_64x21 24 nm from an M4 supply stripe of the same macro, which
+  DRC reports as 186 M4.S.2 markers at these 93 pins, on 1.0 and on 1.1
+  (DRC seeds). A chip GDS with real SRAM layouts replaces those cells.

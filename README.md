@@ -55,7 +55,7 @@ and `signoff/driftwood_sic_eco.toml` judges the result.
 | Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF | own checks in `runs/release-1.1.rst` |
 | Static IR drop | at most 3% per rail | 2.91% (20.4 mV) VDD, 2.85% VSS | `runs/release-1.1.rst` |
 | Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/release-1.1.rst` |
-| DRC, LVS, router violations | none | none (DRC on 60 of 297 windows in the run; further seeds in the same record) | `runs/release-1.1.rst` |
+| DRC, LVS, router violations | none | none in the run (DRC on 60 of 297 windows). Eleven further seeds judged all 297 and found M4.S.2 at 93 pins inside the kit's fakeram abstracts, as on 1.0 (open) | `runs/release-1.1.rst` |
 | SLVT share | at most 25% of cells | 0.1% | own checks in `runs/release-1.1.rst` |
 | Utilization | 63% | 61.8% routed | `runs/release-1.1.rst` |
 | Stage balance | within 50 ps in every lane | 8.6 ps at most | own checks in `runs/release-1.1.rst` |
@@ -176,13 +176,13 @@ project's own list of 1.1 (`eco/pending`) and otherwise:
   registers paired by name, which holds from an all-zero start rather than
   from every power-up state.
 * Each whole sign-off run judges DRC on 60 of the die's 297 windows of
-  10 um. Further seeds, on the 1.0 layout and on the 1.1 layout with the
-  windows that the ECO changed, judged most of the rest
-  (`runs/release-1.1.rst`). They found M4.S.2 markers (160 on 1.0, 68 on 1.1), every one
-  between a signal pin and a supply stripe that the kit's fakeram abstract
-  draws 24 nm apart, which the GDS keeps because the macros are black boxes
-  with their LEF pins (`drc_macro_pins` in `eco/pending` and
-  `signoff/pending`). The kit's files may not be changed.
+  10 um. Eleven further seeds, each run on the 1.0 and on the 1.1 layout,
+  judged all 297 windows of both (`runs/release-1.1.rst`). They found the
+  same 186 M4.S.2 markers on both layouts, at 93 places, every one between
+  a signal pin and a supply stripe that the kit's fakeram abstract draws
+  24 nm apart, which the GDS keeps because the macros are black boxes with
+  their LEF pins (`drc_macro_pins` in `eco/pending` and `signoff/pending`).
+  The kit's files may not be changed.
 * The 1.1 abstract has the pins and outline of 1.0, but its obstructions on
   M2 to M7 moved where nets were rerouted, so the LEF views are not equal
   line for line (`runs/eco-02.rst`).
