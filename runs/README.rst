@@ -202,3 +202,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +21.5 SS, +5.8 FF
      - 0
      - 0
+   * - `signoff-05 <signoff-05.rst>`_
+     - whole sign-off of 2.0: first run FAIL (ir 3.79% VSS, record), then make signoff RECORD=1 from a clean checkout, SIGNOFF PASS for 1.0, 1.1 and 2.0
+     - 4
+     - 108,626
+     - 16,144
+     - +12.8 (sign-off)
+     - 0
+     - +21.4 SS, +5.6 FF
+     - 0
+     - 0 (63 of 315 windows)

@@ -15,6 +15,22 @@ driftwood_sic,setup_slack_ns,0.013165
 driftwood_sic,synth_cells,87599
 driftwood_sic,timed_endpoints,61232
 driftwood_sic,wire_length_um,544555
+driftwood_sic4,bench_adapt_cycles,141
+driftwood_sic4,bench_latency_cycles,1777
+driftwood_sic4,bench_out_interval_cycles,12
+driftwood_sic4,cell_area_um2,16143.5
+driftwood_sic4,core_area_um2,30318.7
+driftwood_sic4,die_area_um2,30318.7
+driftwood_sic4,excepted_endpoints,244
+driftwood_sic4,exceptions,11
+driftwood_sic4,hold_slack_ns,0.00562
+driftwood_sic4,max_delays_ns,0.678
+driftwood_sic4,period_ns,0.678
+driftwood_sic4,power_mw,53.8091
+driftwood_sic4,setup_slack_ns,0.012822
+driftwood_sic4,synth_cells,98360
+driftwood_sic4,timed_endpoints,70648
+driftwood_sic4,wire_length_um,650258
 driftwood_sic_eco,bench_adapt_cycles,141
 driftwood_sic_eco,bench_latency_cycles,1777
 driftwood_sic_eco,bench_out_interval_cycles,12
