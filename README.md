@@ -171,6 +171,23 @@ commit message.
 
 ## Status
 
+Release 2.0, in progress (figures of the layout of commit 7746f38,
+`runs/signoff-05.rst`):
+
+* Closed: the four-lane layout is routed, filled and streamed, with no router
+  violation; its own checks pass (stage spread 9.0 ps at most, `clk` skew
+  26.1 ps at SS, SLVT 3.9%, 8 chains of 2,154 flops, utilization 62.0%), and
+  `make signoff RECORD=1` from a clean checkout ended in `SIGNOFF PASS` for
+  1.0, 1.1 and 2.0. 2.0 reads setup +12.8 / +181.6 / +225.6 ps at SS, TT and
+  FF, hold +21.4 / +9.6 / +5.6 ps, a static drop of 0.88% (VDD) and 0.90%
+  (VSS) within the block's 1.5% share, 53.8 mW, and 108,626 cells on
+  30,318.7 um2. The covered abstract is written and checked.
+* Open: the die area is not yet a goal of the locked limits; DRC beyond the
+  run's 63 of 315 windows, the release run and the hand-off of the views
+  follow with the release. Two mutants survive without a better test, and
+  the rtl check rests 1,949 compare points on random cycles
+  (`runs/signoff-05.rst`).
+
 Closed for release 1.1:
 
 * The reset clear now clears every ring address. The random-start reset
