@@ -79,6 +79,53 @@ above the logic, with the lanes' macros clear at the north edge. The
 placement picture shows each lane compact in its column and the band's units
 in the order of the 1.x layout.
 
+Clock-gate placement
+--------------------
+
+Each clock gate is placed at the centre of its registers before the tree is
+built. The branch report of the clock-tree check (``make clock-tree`` on the
+1.0 layout, ``make sic4-clock-tree`` here) gives, at SS, the arrival at each
+gate's clock pin and at its first and last registers, in ps, with the cells
+of the free tree ahead of the gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - 1.0 (gate / first / last, cells)
+     - 2.0 (gate / first / last, cells)
+   * - ``g_lane[0]``
+     - 191.3 / 313.6 / 323.4, 8
+     - 167.8 / 294.0 / 305.7, 5
+   * - ``g_lane[1]``
+     - 175.5 / 295.1 / 306.2, 6
+     - 166.8 / 297.8 / 309.3, 5
+   * - ``g_lane[2]``
+     - 177.6 / 294.3 / 303.8, 6
+     - 168.6 / 289.0 / 302.7, 5
+   * - ``g_lane[3]``
+     - none
+     - 170.0 / 288.4 / 300.2, 5
+   * - ``u_cg_afb_rx``
+     - 121.4 / 296.8 / 310.8, 5
+     - 168.2 / 283.6 / 298.0, 5
+   * - ``u_cg_afb_tx``
+     - 182.2 / 308.6 / 326.9, 8
+     - 143.1 / 292.7 / 306.8, 4
+   * - ``u_cg_sfb``
+     - 172.2 / 295.2 / 304.7, 6
+     - 167.2 / 294.1 / 299.8, 5
+   * - ``clk``, all sinks (skew)
+     - 294.3 to 326.9 (32.7)
+     - 283.3 to 309.3 (26.1)
+
+In 1.0 the gates of lane 0 and ``u_afb_tx`` sat behind eight cells of the
+free tree, two more than the others, and their branches started 15 to 18 ps
+late; their feed wires (36 and 29 um) cost only 3 ps. In 2.0 every gate but
+that of ``u_afb_tx`` is behind five cells, and no branch starts late. On this
+outline, a trial of the clock-tree stage without the spare cells gave 23.5 ps
+without gate placement and 21.2 ps with it, at SS after routing.
+
 Own checks
 ----------
 
