@@ -130,7 +130,14 @@ Open
   better test yet, and the mutant check proved neither equivalent.
 * The rtl check rests 1,949 of 52,563 compare points on 20,000 random
   cycles, all in the lanes' partial-product registers.
-* DRC judged 63 of the 315 windows. Further seeds on 2.0, the release run and
-  the views' hand-off follow with the release.
+* DRC judged 63 of the 315 windows. Two further seeds on the same GDS
+  (``signoff run signoff/driftwood_sic4.toml --only drc --seed 1`` and
+  ``--seed 2``, each with its own ``--out``) failed on M4.S.2 alone, with 10
+  and 20 markers, every one inside a fakeram7_256x32 or fakeram7_64x21
+  outline (the rings of ``u_sfb``, ``u_afb_rx`` and ``u_afb_tx`` and the taps
+  of ``u_sfb``): the macro pin and supply stripe of the kit's abstract, 24 nm
+  apart, as in 1.x (``drc_macro_pins`` in ``sic4/pending``). The sign-off
+  run's own draw had none. The rest of the windows, the release run and the
+  views' hand-off follow with the release.
 * The ``clk`` skew is 26.1 ps against the 30 ps aim, with a spare flop
   earliest (``runs/place-04.rst``).
