@@ -347,6 +347,15 @@ clean::
 sic4-%: sic4-src
 	$(SIC4_MAKE) $*
 
+# 2.0 has its own outline and pins, so only its timing models and netlist are held against 1.1:
+# the same arcs, with the change of each port group at the loads and slews of both models.
+.PHONY: sic4-views-compare
+
+sic4-views-compare: sic4-src
+	$(MAKE) --no-print-directory eco-views
+	$(SIC4_MAKE) views
+	python3 scripts/view_compare.py --models $(ECO_DIR)/views $(SIC4_DIR)/views
+
 # 2.0 alone: its own checks, the whole sign-off run, and the block's share of the supply drop,
 # which the specification sets below the configuration's limit.
 sic4-signoff: sic4-src

@@ -26,6 +26,7 @@ if not lines or not lines[0].startswith("register"):
 
 registers = 0
 copies = 0
+register_groups = {}
 slack = {"before": [], "cloned": [], "placed": []}
 unparsed = 0
 for number, line in enumerate(lines[1:], start=2):
@@ -44,6 +45,12 @@ for number, line in enumerate(lines[1:], start=2):
     lanes = [int(group[4:]) for group, _ in groups if group.startswith("lane")]
     registers += 1
     copies += len(groups) - 1
+    group = register_groups.setdefault(re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_\w+_$", "", name)),
+                                       {"registers": 0, "copies": 0, "before": [], "cloned": [], "placed": []})
+    group["registers"] += 1
+    group["copies"] += len(groups) - 1
+    for column, value in zip(("before", "cloned", "placed"), match.group(3, 4, 5)):
+        group[column].append(float(value))
     if len(set(lanes)) != len(lanes):
         failures.append(("clone_lanes", f"{name} has two copies for one lane: {match.group(6).strip()}"))
     elif len(lanes) < 2:
@@ -60,6 +67,12 @@ else:
     for column in slack:
         worst, name = min(slack[column])
         print(f"      worst slack {column:<7} {worst:7.1f} ps ({name})")
+
+    # Register groups: bits of one vector together, worst slack of each column
+    print(f"      {'group':<42} {'bits':>4} {'copies':>6} {'before':>7} {'cloned':>7} {'placed':>7}")
+    for name, group in sorted(register_groups.items()):
+        print(f"      {name:<42} {group['registers']:4d} {group['copies']:6d} {min(group['before']):7.1f} "
+              f"{min(group['cloned']):7.1f} {min(group['placed']):7.1f}")
 
 # PENDING
 listed = {line.split()[0] for line in read(pending_file).splitlines() if line.strip()}

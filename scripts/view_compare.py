@@ -1,7 +1,12 @@
 import re
 import sys
 
-old_dir, new_dir = sys.argv[1], sys.argv[2]
+# With --models, two layouts of other outlines are compared by their timing models and netlists alone
+models_only = "--models" in sys.argv[1:]
+folders = [argument for argument in sys.argv[1:] if argument != "--models"]
+if len(folders) != 2:
+    sys.exit("usage: python3 scripts/view_compare.py [--models] OLD_VIEWS NEW_VIEWS")
+old_dir, new_dir = folders
 failures = 0
 
 
@@ -47,33 +52,36 @@ def abstract(text, path):
     return text[:start], pins, layers
 
 
-old_head, old_pins, old_layers = abstract(read(f"{old_dir}/driftwood_sic.lef"), old_dir)
-new_head, new_pins, new_layers = abstract(read(f"{new_dir}/driftwood_sic.lef"), new_dir)
-if old_head != new_head:
-    fail("lef: the macro header or size differs")
+if models_only:
+    print("note: lef and sdc not compared (--models)")
 else:
-    print("ok:   lef: macro header and size equal")
-if set(old_pins) != set(new_pins):
-    fail(f"lef: pin names differ ({len(old_pins)} against {len(new_pins)})")
-else:
-    moved = sorted(name for name in old_pins if old_pins[name] != new_pins[name])
-    if moved:
-        fail(f"lef: {len(moved)} pins differ in shape or layer, such as {moved[:3]}")
+    old_head, old_pins, old_layers = abstract(read(f"{old_dir}/driftwood_sic.lef"), old_dir)
+    new_head, new_pins, new_layers = abstract(read(f"{new_dir}/driftwood_sic.lef"), new_dir)
+    if old_head != new_head:
+        fail("lef: the macro header or size differs")
     else:
-        print(f"ok:   lef: all {len(old_pins)} pins equal")
-changed_layers = []
-for layer in sorted(set(old_layers) | set(new_layers)):
-    removed = len(old_layers.get(layer, set()) - new_layers.get(layer, set()))
-    added = len(new_layers.get(layer, set()) - old_layers.get(layer, set()))
-    if removed or added:
-        changed_layers.append(f"{layer} -{removed} +{added}")
-print(f"note: lef obstructions: {', '.join(changed_layers) if changed_layers else 'equal'}")
+        print("ok:   lef: macro header and size equal")
+    if set(old_pins) != set(new_pins):
+        fail(f"lef: pin names differ ({len(old_pins)} against {len(new_pins)})")
+    else:
+        moved = sorted(name for name in old_pins if old_pins[name] != new_pins[name])
+        if moved:
+            fail(f"lef: {len(moved)} pins differ in shape or layer, such as {moved[:3]}")
+        else:
+            print(f"ok:   lef: all {len(old_pins)} pins equal")
+    changed_layers = []
+    for layer in sorted(set(old_layers) | set(new_layers)):
+        removed = len(old_layers.get(layer, set()) - new_layers.get(layer, set()))
+        added = len(new_layers.get(layer, set()) - old_layers.get(layer, set()))
+        if removed or added:
+            changed_layers.append(f"{layer} -{removed} +{added}")
+    print(f"note: lef obstructions: {', '.join(changed_layers) if changed_layers else 'equal'}")
 
-# CONSTRAINTS
-if read(f"{old_dir}/driftwood_sic.sdc") != read(f"{new_dir}/driftwood_sic.sdc"):
-    fail("sdc: the written constraints differ")
-else:
-    print("ok:   sdc: equal")
+    # CONSTRAINTS
+    if read(f"{old_dir}/driftwood_sic.sdc") != read(f"{new_dir}/driftwood_sic.sdc"):
+        fail("sdc: the written constraints differ")
+    else:
+        print("ok:   sdc: equal")
 
 # TIMING MODELS
 # Arcs are matched by pin, related pin, timing type, early or late, and table. The model writer
@@ -197,6 +205,7 @@ for corner in ("ss", "ff"):
     largest = 0.0
     where = None
     other_axes = 0
+    groups = {}
     for key in old_arcs:
         old_axes, old_values = old_arcs[key]
         new_axes, new_values = new_arcs[key]
@@ -211,9 +220,22 @@ for corner in ("ss", "ff"):
                            for point in grid(old_axes, new_axes)]
         if differences and max(differences) > largest:
             largest, where = max(differences), key
+        if old_axes == new_axes:
+            signed = [new - old for old, new in zip(old_values, new_values)]
+        else:
+            signed = [lookup(new_axes, new_values, point) - lookup(old_axes, old_values, point)
+                      for point in grid(old_axes, new_axes)]
+        group = (re.sub(r"\[\d+\]$", "", key[0]), key[1], "constraint" if "constraint" in key[4] else "delay")
+        if signed:
+            low, high = groups.get(group, (signed[0], signed[0]))
+            groups[group] = (min(low, *signed), max(high, *signed))
     print(f"ok:   lib {corner}: the same {len(old_arcs)} tables, {other_axes} of them on other breakpoints; "
           f"values differ by at most {largest:.4g} ps"
           + (f" ({where[4]} of {where[0]} from {where[1]}, {where[2]}, {where[3]})" if where else ""))
+
+    # Change by port group, new minus old, over every table and common point of the group
+    for (port, related, kind), (low, high) in sorted(groups.items(), key=lambda item: str(item[0])):
+        print(f"note: lib {corner}: {port} from {related} {kind}: {low:+.2f} to {high:+.2f} ps")
 
 # NETLIST
 def instances(text):
