@@ -443,6 +443,17 @@ clear and readback always reach a disabled lane. A filterbank's gate is open
 while the block is not idle, and during reset, the clear sweep and its tap
 accesses.
 
+A filterbank's gate may close only when nothing that the unit issued is
+still in flight. Every ring and tap write must have reached its macro, which
+takes three edges from issue, every read must have reached the output it
+feeds, and the synthesis filterbank's output register must be back at zero,
+so that ``rxout_tvalid`` and ``rxout_tdata`` are 0 while its gate is closed.
+After a stop, with ``M`` the last accepted frame, the analysis filterbanks
+make their last reads for the subband buses of frame ``M + 1``, and the
+synthesis filterbank for the last beat of group ``M``, at fc 36 of frame
+``M + 3``. The gates close with IDLE at the end of frame ``M + 4``, more than
+a frame after that beat.
+
 Release 1.1 ECO
 ~~~~~~~~~~~~~~~
 
