@@ -356,6 +356,29 @@ sic4-views-compare: sic4-src
 	$(SIC4_MAKE) views
 	python3 scripts/view_compare.py --models $(ECO_DIR)/views $(SIC4_DIR)/views
 
+# COEFFICIENT ADDRESS PROOF
+# A lane's coefficient address must not change while its read is pending (mutant 97 of the 2.0
+# sign-off changes nothing otherwise). The properties are appended to copies of lane.sv and
+# regs.sv, the compute units are cut to free values, and both clocks and every host input are free.
+SIC4_PROOF_DIR = $(SIC4_DIR)/proof
+
+.PHONY: sic4-coef-proof
+
+sic4-coef-proof: sic4-src
+	rm -rf $(SIC4_PROOF_DIR) && mkdir -p $(SIC4_PROOF_DIR)/rtl/macro
+	cp $(SIC4_SRC)/rtl/*.sv $(SIC4_PROOF_DIR)/rtl/ && cp $(SIC4_SRC)/rtl/macro/*.sv $(SIC4_PROOF_DIR)/rtl/macro/
+	for unit in lane regs; do \
+		tail -n 1 $(SIC4_PROOF_DIR)/rtl/$$unit.sv | grep -qx endmodule || { echo "coef proof: $$unit.sv does not end in endmodule"; exit 1; }; \
+		sed -i '$$d' $(SIC4_PROOF_DIR)/rtl/$$unit.sv; \
+		cat sic4/proof/$${unit}_props.sv >> $(SIC4_PROOF_DIR)/rtl/$$unit.sv; \
+		echo endmodule >> $(SIC4_PROOF_DIR)/rtl/$$unit.sv; \
+	done
+	cp sic4/proof/coef_addr.sby sic4/proof/icg.v sic4/proof/proof_top.sv $(SIC4_PROOF_DIR)/
+	cd $(SIC4_PROOF_DIR) && sby -f coef_addr.sby > sby.log 2>&1 || { tail -20 $(SIC4_PROOF_DIR)/sby.log; exit 1; }
+	@grep -qx "PASS.*" $(SIC4_PROOF_DIR)/coef_addr_prove/status || { echo "coef proof: prove gave no PASS"; exit 1; }
+	@grep -qx "PASS.*" $(SIC4_PROOF_DIR)/coef_addr_cover/status || { echo "coef proof: a cover was not reached"; exit 1; }
+	@echo "coef proof: PASS, every cover reached"
+
 # 2.0 alone: its own checks, the whole sign-off run, and the block's share of the supply drop,
 # which the specification sets below the configuration's limit.
 sic4-signoff: sic4-src
