@@ -38,6 +38,9 @@ def grid_of(gds, digest):
         fail(f"{gds} has changed since the run")
     layout = db.Layout()
     layout.read(str(gds))
+    for instance in layout.top_cell().each_inst():
+        if re.match(r"fake(ram|regfile)", instance.cell.name):
+            macros.append((instance.cell.name, instance.dbbox()))
     outline = layout.top_cell().dbbox()
     columns = math.ceil(outline.width() / WINDOW_UM)
     rows = math.ceil(outline.height() / WINDOW_UM)
@@ -112,8 +115,17 @@ def markers_of(folder):
     return markers
 
 
+def macro_of(box):
+    for name, outline in macros:
+        if outline.contains(box.p1) and outline.contains(box.p2):
+            return f"inside {name} at ({outline.left:.3f}, {outline.bottom:.3f})"
+    return "outside every macro"
+
+
 # EACH RUN
 judged, layouts = set(), set()
+macros = []
+found = {}
 for folder in folders:
     report_path = folder / "report.json"
     try:
@@ -154,7 +166,9 @@ for folder in folders:
     print(f"  markers: {len(judged_markers)} judged, {len(markers) - len(judged_markers)} in rules that stock blocks break")
     for rule, box in judged_markers:
         inside = [row * columns + column for (column, row), window in boxes.items() if box.touches(window)]
-        print(f"  marker {rule}  {box.left:.4f} {box.bottom:.4f} {box.right:.4f} {box.top:.4f}  window {' '.join(map(str, inside))}")
+        place = macro_of(box)
+        found[(rule, box.left, box.bottom, box.right, box.top)] = place
+        print(f"  marker {rule}  {box.left:.4f} {box.bottom:.4f} {box.right:.4f} {box.top:.4f}  window {' '.join(map(str, inside))}  {place}")
 
 # WHOLE DIE
 area = 0.0
@@ -163,6 +177,9 @@ for column, row in judged:
     area += 0.0 if part.empty() else part.area()
 print(f"judged at least once: {len(judged)} of {columns * rows} windows ({100 * len(judged) / (columns * rows):.1f}%), "
       f"{area:.1f} of {die.area():.1f} um2 of the die ({100 * area / die.area():.1f}%)")
+outside = sum(1 for place in found.values() if place == "outside every macro")
+rules = ", ".join(sorted({key[0] for key in found})) or "none"
+print(f"distinct markers: {len(found)} ({rules}), {len(found) - outside} inside a macro's outline, {outside} outside")
 missing = sorted(row * columns + column for column in range(columns) for row in range(rows) if (column, row) not in judged)
 if missing:
     print(f"never judged: {' '.join(map(str, missing))}")
