@@ -26,7 +26,7 @@ driftwood_sic4,exceptions,11
 driftwood_sic4,hold_slack_ns,0.00562
 driftwood_sic4,max_delays_ns,0.678
 driftwood_sic4,period_ns,0.678
-driftwood_sic4,power_mw,53.8091
+driftwood_sic4,power_mw,52.4875
 driftwood_sic4,setup_slack_ns,0.012822
 driftwood_sic4,synth_cells,98360
 driftwood_sic4,timed_endpoints,70648
