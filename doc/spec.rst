@@ -783,6 +783,11 @@ the Floorplan derives it from 63% utilization: a die equal to the core,
 327.02 um by 81.81 um (26,754 um2), 303 rows of 0.27 um by 6,056 sites of
 0.054 um. The routed layout fills 61.4% of it.
 
+Release 2.0 keeps the frozen RTL and sets ``LANES`` to 4. Its outline is
+derived by the same rule (section Release 2.0): a die equal to the core,
+347.652 um by 87.21 um (30,318.7 um2), 323 rows by 6,438 sites. Both
+outlines are goals of their locked limits.
+
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and its commit message gives that reason.
 
