@@ -212,3 +212,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +21.4 SS, +5.6 FF
      - 0
      - 0 (63 of 315 windows)
+   * - `release-2.0 <release-2.0.rst>`_
+     - release of 2.0 from a clean checkout of 87d84a7: make signoff RECORD=1 (SIGNOFF PASS for 1.0, 1.1 and 2.0, second attempt after an out-of-memory stop), signoff --release, views
+     - 4
+     - 108,626
+     - 16,144
+     - +12.8 (sign-off)
+     - 0
+     - +21.4 SS, +5.6 FF
+     - 0
+     - 0 in the run (63 of 315 windows); M4.S.2 inside SRAM abstracts with further seeds
