@@ -2,8 +2,7 @@ Driftwood-SIC integration notes
 ===============================
 
 Driftwood-SIC (``driftwood_sic``) is the subband self-interference canceller
-of one receive path. It is a flat ASAP7 hard macro of 327.024 by 81.81 um
-with three lanes and 12 SRAM macros, and it runs on ``clk`` at
+of one receive path. It is a flat ASAP7 hard macro that runs on ``clk`` at
 1,474.56 MHz. The transmit reference enters on the north edge. The receive
 stream enters and the cleaned stream leaves on the south edge. Clocks,
 resets, the register port and scan are on the west edge. The front-end chip
@@ -11,8 +10,15 @@ places eight instances, one per receive path, and closes the chip around
 them from the hand-off views alone. These notes are for the engineer who
 places and connects them.
 
+Release 2.0, with four lanes and 14 SRAM macros on 347.652 by 87.21 um, is
+the release. Releases 1.0 and 1.1, with three lanes and 12 SRAM macros on
+327.024 by 81.81 um, are described first, because 2.0 keeps their
+interface, constraints, port budgets, resets and scan mode. Section Release
+2.0 gives every view, figure and position in which 2.0 differs, and it
+rules where it speaks.
+
 Every figure below names the run that made it. Except where route-01 is
-named, they all come from the released layout:
+named, they all come from the released layouts:
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +49,20 @@ named, they all come from the released layout:
        own on the 1.0 and on the 1.1 layout, which together judged every
        window of both (release-1.1 record, section DRC beyond the run's
        windows)
+   * - release-2.0
+     - ``make signoff RECORD=1`` from a clean checkout of commit
+       87d84a7, which built 1.0, 1.1 and 2.0 and ended the three whole
+       sign-off runs in ``SIGNOFF PASS``, and the sign-off's release run of
+       ``signoff/driftwood_sic4.toml`` on the same 2.0 layout, which also
+       ended in ``SIGNOFF PASS`` (``runs/release-2.0.rst``)
+   * - release-2.0 own checks
+     - the 2.0 own checks, scan shift and ``make ir-share`` of that run
+   * - release-2.0 views
+     - ``make sic4-views`` and ``make sic4-views-compare`` on that layout
+   * - DRC seeds 2.0
+     - ``signoff run signoff/driftwood_sic4.toml --only drc`` with further
+       seeds on the 2.0 GDS, which judged 303 of its 315 windows
+       (release-2.0 record, section DRC over the whole die)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
@@ -863,44 +883,315 @@ is an estimate:
   DRC and LVS stop at its pins. A chip that merges real memories in their
   place needs the block's timing, power and drop run again with them.
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the block at four lanes, on its own outline of 347.652 um by
-87.21 um (specification, Release 2.0). It is not released, and its views are
-not yet handed off. Points that will differ from 1.x:
+Release 2.0 is the block at four lanes, with 14 SRAM macros, on its own
+outline of 347.652 by 87.21 um (30,318.7 um2, die = core; specification,
+section Release 2.0). Its RTL is that of 1.1 with ``LANES`` at 4, and it
+was laid out anew with spare cells, clock gates placed at their registers
+and a power grid designed for the block's share of the drop. The chip takes
+it as a new block of the same name: every 2.0 view replaces the 1.x view of
+the same file name, and no 1.x view can be mixed with a 2.0 one. Where this
+section is silent, the sections above hold for 2.0 as they stand
+(constraints, port budgets, resets, scan mode, routing layers over the
+block, orientations).
 
-* Outline, pin positions and supply pins follow the new outline. Pin edges and
-  layers are those of 1.x.
-* The abstract covers the outline on M1 to M7, with a notch at each signal
-  pin that opens to the edge, so that a later metal-only change that keeps
-  the pins leaves the LEF equal.
-* The 3% static-drop budget a rail at the M9 pins is split: at most 1.5% for
-  the block and 1.5% for the chip's feed. 1.x leaves the chip 0.09% on
-  ``VDD``, which is less than a chip feed alone needs at this power density,
-  so only 2.0 is designed for this split.
-* The M8 straps are left out of the bands where the SRAMs meet the north and
-  south edges, so the block has three M8 straps of each net. The M9
-  straps keep the 1.x pitch.
-* 56 groups of spare cells (1,008 cells) lie on a 14 by 4 grid for
-  metal-only changes; their names start with ``spare_``.
+Views
+~~~~~
+
+``make sic4-views`` writes the 2.0 views to ``build/sic4/views/`` from the
+2.0 layout, by the same steps and with the same checks as for 1.x (Hand-off
+views). Each Liberty model is written in a session with its corner alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - 2.0 against 1.1
+   * - ``driftwood_sic.gds``
+     - new layout, 14 SRAM black boxes; DRC on 303 of 315 windows finds only
+       the M4.S.2 markers inside the fakeram abstracts (DRC seeds 2.0)
+   * - ``driftwood_sic.lef``
+     - new size and pin positions, the same 201 pins on the same edges and
+       layers; obstructions cover the whole outline on M1 to M7 with a
+       notch at each signal pin (Abstract of 2.0)
+   * - ``driftwood_sic.v``, ``driftwood_sic_pg.v``
+     - new netlist (four lanes, spare cells, new scan chains)
+   * - ``driftwood_sic.spef``
+     - new
+   * - ``driftwood_sic_ss.lib``, ``driftwood_sic_ff.lib``
+     - the same 1,091 tables and arcs, other values (Models of 2.0)
+   * - ``driftwood_sic.sdc``
+     - the same budgets; the reference register clock pins differ
+
+Abstract of 2.0
+~~~~~~~~~~~~~~~
+
+The abstract is ``CLASS BLOCK`` with its origin at the south-west corner and
+no ``SYMMETRY`` statement, with 125 signal inputs, 74 signal outputs, ``VDD``
+and ``VSS``, as in 1.x. It covers the outline on M1 to M7 with
+obstructions, leaving only a channel from each signal pin to the edge, so
+the chip needs no routing blockage of its own over the block. Positions are
+pin centres from the abstract (release-2.0 views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Shape, along the edge by depth
+     - Pitch
+     - Centres along the edge
+   * - west
+     - ``clk``, ``clk_reg``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 43.596 and 35.820 um
+   * - west
+     - ``rst_n``, ``rst_reg_n``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 17.340 and 3.084 um
+   * - west
+     - ``scan_en``
+     - M4
+     - 0.024 by 0.084 um
+     -
+     - y = 45.324 um
+   * - west
+     - ``scan_in[7:0]``
+     - M4
+     - 0.024 by 0.084 um
+     - 0.528 um and more
+     - y = 79.116 to 84.924 um
+   * - west
+     - ``scan_out[7:0]``
+     - M4
+     - 0.024 by 0.084 um
+     - 0.528 um
+     - y = 17.868 to 21.564 um
+   * - west
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - M4
+     - 0.024 by 0.084 um
+     - 0.528 um and more
+     - y = 2.028 to 75.420 um, among the pins above
+   * - north
+     - ``txref_tdata``, ``txref_tvalid``
+     - M7
+     - 0.032 by 0.069 um
+     - 0.512 um
+     - x = 99.856 to 116.240 um
+   * - south
+     - ``rxin_tdata``, ``rxin_tvalid``
+     - M7
+     - 0.032 by 0.069 um
+     - 0.512 um
+     - x = 108.560 to 124.944 um
+   * - south
+     - ``rxout_tdata``, ``rxout_tvalid``
+     - M7
+     - 0.032 by 0.069 um
+     - 0.512 um and more
+     - x = 218.128 to 252.944 um, ``rxout_tvalid`` at 238.096 um
+
+As in 1.x, the M4 pin centres lie 0.012 um above a multiple of the M4 pitch
+from the south edge, the M7 pin centres 0.016 um past a multiple of the M7
+pitch from the west edge, bits are not in numeric order, and every position
+must be taken from the abstract. The east edge has no signal pins.
+
+Supply of 2.0
+~~~~~~~~~~~~~
+
+Supply enters only through the M8 and M9 pins. The chip joins the M9
+straps from above and may continue the M8 straps at the west and east
+edges at the same y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Shapes
+     - Width
+     - Position of the lower edge
+     - Extent
+   * - ``VSS``
+     - M9
+     - 35
+     - 1.6 um
+     - x = 1.2 + 10k um, k = 0 to 34
+     - y = -0.009 to 87.219 um
+   * - ``VDD``
+     - M9
+     - 35
+     - 1.6 um
+     - x = 4.8 + 10k um, k = 0 to 34
+     - y = -0.009 to 87.219 um
+   * - ``VSS``
+     - M8
+     - 3
+     - 1.6 um
+     - y = 20.4, 39.6 and 58.8 um
+     - x = 0 to 347.652 um
+   * - ``VDD``
+     - M8
+     - 3
+     - 1.6 um
+     - y = 24.0, 43.2 and 62.4 um
+     - x = 0 to 347.652 um
+
+The M8 straps are left out of the bands where the SRAMs meet the north and
+south edges. The static drop budget of 3% a rail at the M9 pins is split
+by the specification (section Release 2.0, Power grid): at most 1.5% for
+the block's own grid and 1.5% for the chip's feed to the M9 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, ``VDD``, ideal supply along every M9 pin
+     - 0.87%, so 2.13% of the 3% is left to the chip, of which the
+       specification allots it 1.5%
+     - release-2.0
+   * - Static drop, ``VSS``, the same
+     - 0.89% (6.2 mV), so 2.11% is left to the chip
+     - release-2.0
+   * - Power, TT, bench test ``workload``
+     - 52.5 mW, of which the SRAM macros 29.3 mW and leakage 1.9 mW
+     - release-2.0
+
+The chip's feed must therefore bring each M9 strap within 1.5% of the
+supply at the workload's current. The drop and the power rest on the SRAM
+figures of the kit's Liberty and the configuration (SRAM macros), and are
+static estimates as in 1.x.
+
+Clocks of 2.0
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk`` insertion, port to the 17,173 register and macro clock pins,
+       derates off
+     - 283.3 to 309.3 ps (skew 26.1 ps, within the 30 ps aim)
+     - 172.6 to 189.9 ps (skew 17.3 ps)
+     - release-2.0 own checks
+   * - ``clk_reg`` insertion, 91 clock pins, derates off
+     - 97.1 to 102.0 ps
+     - 55.9 to 59.7 ps
+     - release-2.0 own checks
+   * - ``clk``, mean arrival at the registers
+     - 294.2 ps
+     - 180.1 ps
+     - release-2.0
+   * - ``clk_reg``, mean arrival at the registers
+     - 97.8 ps
+     - 57.1 ps
+     - release-2.0
+   * - ``clk``, model's shortest and longest clock tree path, rising, 0 ps
+       transition at the pin
+     - 257.8 and 294.2 ps
+     - 159.5 and 182.8 ps
+     - release-2.0 views
+   * - ``clk_reg``, the same
+     - 78.4 and 86.9 ps
+     - 47.1 and 52.6 ps
+     - release-2.0 views
+
+The chip balances its tree to these as for 1.x (Clocks and resets).
+
+Models of 2.0
+~~~~~~~~~~~~~
+
+The 2.0 models hold the same 1,091 tables as the 1.1 models. The table
+gives the worst arc of each port group at the first point of the tables
+(0 ps transition) and, for outputs, at 4 fF, from ``scripts/model_ports.py``
+on each model (release-2.0 views, and the 1.1 views of the eco-02 run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (clock)
+     - Arc
+     - SS, 1.1 and 2.0
+     - FF, 1.1 and 2.0
+   * - ``txref_tdata`` (``clk``)
+     - setup and hold
+     - -41.2 and 161.8 ps; -42.1 and 155.2 ps
+     - -58.7 and 122.2 ps; -58.7 and 119.8 ps
+   * - ``rxin_tdata`` (``clk``)
+     - setup and hold
+     - -25.1 and 149.8 ps; -38.5 and 154.1 ps
+     - -55.0 and 123.7 ps; -55.3 and 116.8 ps
+   * - ``rxout_tdata`` (``clk``)
+     - clock to output, late and early
+     - 449.8 and 404.0 ps; 454.7 and 404.1 ps
+     - 250.4 and 231.1 ps; 250.4 and 229.4 ps
+   * - ``reg_addr``, ``reg_wdata``, ``reg_we``, ``reg_req`` (``clk_reg``)
+     - setup and hold
+     - 33.0 and 31.0 ps; 22.4 and 45.4 ps
+     - 9.2 and 24.6 ps; 2.8 and 33.0 ps
+   * - ``reg_rdata`` (``clk_reg``)
+     - clock to output, late and early
+     - 371.9 and 287.0 ps; 465.4 and 215.2 ps
+     - 180.5 and 146.3 ps; 234.9 and 112.9 ps
+   * - ``reg_ack`` (``clk_reg``)
+     - clock to output, late and early
+     - 325.4 and 300.8 ps; 247.6 and 229.0 ps
+     - 160.1 and 152.5 ps; 124.1 and 118.9 ps
+
+``make sic4-views-compare`` holds the 2.0 models against those of 1.1 at the
+load and slew points of both: the same tables, with the largest change on
+``reg_rdata[5]`` from ``clk_reg`` (146.8 ps slower at SS, 78.2 ps at FF).
+The register read data leaves up to 94 ps later at SS than in 1.1, which
+the 4.5 ns budget of these ports absorbs, and the register inputs need up
+to 14 ps more hold. The stream ports change by less than 14 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+56 groups of spare cells (1,008 cells) lie on a grid of 14 columns and 4
+rows, 24.83 um by 21.80 um apart, for metal-only changes. Cells are named
+``spare_cCCrR_FUNCTION`` after their group's column (``c00`` at the west
+edge to ``c13``) and row (``r0`` at the south edge to ``r3``), for example
+``spare_c04r1_nand_x2``. Each group holds NAND2, NOR2, inverter and buffer
+cells of two strengths, an AO22 of two strengths for a multiplexer, AOI21,
+AOI22, OAI21, OAI22, two scan flops on the clock tree and the scan chains,
+and two tie cells (specification, section Spare cells). The chip needs them
+only if it asks for a metal-only change of the block.
 
 Open at integration
 -------------------
 
 These points are open until a chip-level run covers them:
 
-* No chip tool has read the views, and no chip-level timing, DRC, LVS or
-  drop run includes the block.
-* The chip's share of the static drop is small in 1.x, and the SRAM power it
-  rests on is an estimate.
+* No chip tool has read any view of 1.x or 2.0, and no chip-level timing,
+  DRC, LVS or drop run includes the block.
+* 2.0 leaves the chip 1.5% of the 3% drop budget by the specification, and
+  the 1.x layouts leave it 0.09% on ``VDD``. Both rest on SRAM power that is
+  an estimate. A feed over M8 alone has not been analysed.
 * Routing over the block on M8 and M9, a mirrored instance, and instances
-  side by side are unchecked.
+  side by side are unchecked, for 1.x and 2.0.
 * Shift timing between the two clock pins at the chip, capture timing,
   pattern generation and fault coverage are unchecked.
 * The SRAMs are abstracts with typical timing only. In the block's GDS they
   are black boxes that keep their LEF pins, and there the kit's abstracts
   put 19 M4 signal pins of each fakeram7_256x32 and 12 of each
-  fakeram7_64x21 24 nm from an M4 supply stripe of the same macro, which
-  DRC reports as 186 M4.S.2 markers at these 93 pins, on 1.0 and on 1.1
-  (DRC seeds). A chip GDS with real SRAM layouts replaces those cells.
+  fakeram7_64x21 24 nm from an M4 supply stripe of the same macro. DRC
+  reports these as M4.S.2 markers: 186 at 93 pins on 1.0 and 1.1, and
+  170 at 85 pins on the 303 of 315 windows judged on 2.0 (DRC seeds, DRC
+  seeds 2.0). A chip GDS with real SRAM
+  layouts replaces those cells.
