@@ -8,77 +8,66 @@ cancels the leakage into one uplink subband with a 24-coefficient cross-band
 kernel (the subband, its two neighbours and three third-order products, four
 taps each), adapted by order-2 decorrelated affine projection through a
 shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
-122.88 Msps stream. The released block has three lanes and 12 SRAM macros;
-release 2.0, in progress and not released, is the same block at four lanes
-and 14 SRAM macros on an outline of its own.
+122.88 Msps stream. Release 2.0 has four lanes and 14 SRAM macros.
 
-![Floorplan](doc/floorplan.png)
+<img src="doc/layout-2.0.png" alt="Release 2.0 layout" width="640">
 
-The floorplan of the release 1.0 layout, 327.02 um by 81.81 um, which the
-1.1 ECO changes by four cells and 18 rerouted nets: placed cells
-coloured by unit, the 12 SRAM macros in dark grey and the signal pins as
-black ticks on the west, north and south edges, with routing and supplies
-left out. `make floorplan-picture` (`scripts/floorplan_picture.py`) draws it
-from `build/layout/final.def`; the routed layout is in `doc/layout.png`
-(`make picture`).
+The routed release 2.0 layout, 347.652 um by 87.21 um, with lanes 0 and 1
+west and lanes 2 and 3 east of the filterbanks and the shared units
+(`make sic4-picture`, copied to `doc/layout-2.0.png`). The placement coloured by unit is in
+`doc/floorplan-2.0.png`, and that of 1.0 in `doc/floorplan.png`.
 
-**Release 1.1** is the layout of commit eb7005e: the release 1.0 layout
-with one functional ECO, which keeps the filterbank clock gates open until
-the last word of a clear sweep has reached its ring macro (specification,
-section Release 1.1 ECO; `eco/`). From a clean checkout with an empty build
-folder, `make signoff` rebuilt the 1.0 layout and the ECO and ended in
-`SIGNOFF PASS` for both configurations, and `signoff run
-signoff/driftwood_sic_eco.toml --release` ended in `SIGNOFF PASS` with
-30 checks (`runs/release-1.1.rst`). Its `[frozen]` check held the
-outline, pins, pin order, clock tree, placement and the supply layers to the
-1.0 layout: 4 cells added, 3 removed, none moved or resized, 18 nets
-rerouted. The figures below come from that run. `doc/integration.rst` says
-which views the chip team takes again.
+**Release 2.0** is the layout of commit 87d84a7: the 1.1 RTL at four
+lanes (`sic4/`), for an uplink of four subbands, with its own settings file
+(`flow/settings_sic4.tcl`), outline (specification, section Release 2.0),
+spare cells, clock gates placed at their registers and a power grid
+designed for the block's 1.5% share of the static drop. From a clean
+checkout with an empty build folder, `make signoff RECORD=1` rebuilt 1.0,
+1.1 and 2.0 and ended in `SIGNOFF PASS` for all three with their own checks
+and `make ir-share` passing, and `signoff run signoff/driftwood_sic4.toml
+--release` ended in `SIGNOFF PASS` with 29 checks
+(`runs/release-2.0.rst`). The figures below come from those runs.
+`doc/integration.rst`, section Release 2.0, gives the chip team the 2.0
+views, which replace the 1.x ones.
 
-Release 1.0 (commit 93cd59a, `runs/release-1.0.rst`) is still built and
-signed off from this checkout. Its RTL, constraints and flow scripts are
-unchanged, `make signoff` builds its layout first, and
-`signoff/driftwood_sic.toml` judges it. The ECO is a script on that
+Releases 1.0 (commit 93cd59a) and 1.1 (commit eb7005e) are still built and
+signed off from this checkout, with their figures in `runs/release-1.0.rst`
+and `runs/release-1.1.rst`. `make signoff` builds the 1.0 layout first and
+`signoff/driftwood_sic.toml` judges it. The 1.1 ECO is a script on that
 database (`eco/function.tcl`) with its RTL and test changes as patches in
 `eco/`, which make applies to a copy of the sources under `build/eco/src/`,
-and `signoff/driftwood_sic_eco.toml` judges the result.
-
-**Release 2.0 is in progress and not released.** It is the 1.1 RTL at four
-lanes (`sic4/`), for an uplink of four subbands, with its own settings file
-(`flow/settings_sic4.tcl`), outline (347.652 um by 87.21 um, 30,318.7 um2,
-specification section Release 2.0), floorplan (`doc/floorplan-2.0.png`),
-spare cells, placed clock gates and a power grid designed for the block's
-1.5% share of the static drop. `signoff/driftwood_sic4.toml` judges it. Its
-figures come from the layout of commit 7746f38 (`runs/place-04.rst`,
-`runs/signoff-05.rst`). Release 1.1 remains the release, and the table below
-is its.
+and `signoff/driftwood_sic_eco.toml` judges it. 2.0 takes that copy with the
+patches in `sic4/` on top, builds under `build/sic4/`, and
+`signoff/driftwood_sic4.toml` judges it.
 
 ## Targets
 
+Release 2.0, from the runs of `runs/release-2.0.rst` (release-2.0 is the
+`make signoff RECORD=1` run, whose 2.0 figures the `--release` run repeated).
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, `runs/release-1.1.rst` |
-| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, `runs/release-1.1.rst` |
-| Adaptation step | at most 192 cycles | 141 | bench `workload`, `runs/release-1.1.rst` |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs, RTL and both netlists | `runs/release-1.1.rst` (bench, gatesim) |
-| Reset clear | the sweep zeroes every ring, history and bank address | every ring address cleared, each filterbank gate passes the last word's three edges, seeds 7, 3, 11 and 2 and 6 lanes | random-start reset runs in `runs/release-1.1.rst` |
-| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +13.1, +173.1, +217.2 ps | `runs/release-1.1.rst` |
-| Hold, both modes | slack >= 0 at SS, TT, FF | +22.6, +9.7, +5.8 ps | `runs/release-1.1.rst` |
-| Clock skew, `clk` | 30 ps aimed | 32.7 ps SS (open), 22.3 ps FF | own checks in `runs/release-1.1.rst` |
-| Static IR drop | at most 3% per rail | 2.91% (20.4 mV) VDD, 2.85% VSS | `runs/release-1.1.rst` |
-| Power, TT workload | | 48.8 mW, of which SRAMs 26.9 and leakage 1.6 | `runs/release-1.1.rst` |
-| DRC, LVS, router violations | none | none in the run (DRC on 60 of 297 windows). Eleven further seeds judged all 297 and found M4.S.2 at 93 pins inside the kit's fakeram abstracts, as on 1.0 (open) | `runs/release-1.1.rst` |
-| SLVT share | at most 25% of cells | 0.1% | own checks in `runs/release-1.1.rst` |
-| Utilization | 63% | 61.8% routed | `runs/release-1.1.rst` |
-| Stage balance | within 50 ps in every lane | 8.6 ps at most | own checks in `runs/release-1.1.rst` |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,863 to 1,864 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | scan shift in `runs/release-1.1.rst` |
-| Coverage | 90% of lines and branches | 98.5% and 97.2%, no exclusion | `runs/release-1.1.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `runs/release-1.1.rst` |
-| Die area | at most 26,760 um2 | 26,754 um2 (327.02 x 81.81 um) | `runs/release-1.1.rst` |
-| Placed cells | about 88,000 | 95,848 routed (89,301 synthesized from the patched RTL) | `runs/release-1.1.rst` |
-| ECO, frozen figures | no start cell moved or resized; at most 6 cells added, 3 removed, 24 nets rerouted | 0 moved, 0 resized, 4 added, 3 removed, 18 rerouted | `runs/release-1.1.rst` |
-
-Release 1.0's figures are in `runs/release-1.0.rst`.
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, release-2.0 |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, release-2.0 |
+| Adaptation step | at most 192 cycles | 141 | bench `workload`, release-2.0 |
+| Output against the model | bit-exact | bit-exact, 7 of 7 runs at four lanes, RTL and both netlists | release-2.0 (bench, gatesim) |
+| Reset clear | the sweep zeroes every ring, history and bank address | every ring address cleared at four lanes, seed 7 | random-start reset run at four lanes in CI (`make sic4-ci`) |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +12.8, +181.6, +225.6 ps | release-2.0 |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +21.4, +9.6, +5.6 ps | release-2.0 |
+| Clock skew, `clk` | 30 ps aimed | 26.1 ps SS, 17.3 ps FF | own checks in release-2.0 |
+| Static IR drop | at most 3% per rail, of which 1.5% for the block | 0.87% VDD, 0.89% (6.2 mV) VSS | release-2.0, `make ir-share` |
+| Power, TT workload | | 52.5 mW, of which SRAMs 29.3 and leakage 1.9 | release-2.0 |
+| DRC, LVS, router violations | none | none in the run (DRC on 63 of 315 windows). Twenty-one further seeds judged 303 of the 315 windows (96.2%) and found 170 M4.S.2 markers, all inside the kit's fakeram abstracts, as on 1.x (open) | release-2.0, DRC seeds in `runs/release-2.0.rst` |
+| SLVT share | at most 25% of cells | 3.9% | own checks in release-2.0 |
+| Utilization | 63% | 62.0% routed | release-2.0 |
+| Stage balance | within 50 ps in every lane | 9.0 ps at most | own checks in release-2.0 |
+| Register cloning | copies for the lanes that a register feeds | 163 registers, 586 copies, each for more than one lane | own checks in release-2.0 |
+| Scan | full scan, 8 chains within 5% | 8 chains of 2,154 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | scan shift in release-2.0 |
+| Coverage | 90% of lines and branches | 98.9% and 97.7%, no exclusion | release-2.0 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release-2.0 |
+| Die area | at most 30,320 um2 | 30,318.7 um2 (347.652 x 87.21 um) | release-2.0 |
+| Placed cells | about 88,000 at three lanes; four lanes planned | 108,626 routed with 1,008 spare cells (98,360 synthesized) | release-2.0 |
+| Spare cells | | 1,008 in 56 groups of 18 | own checks in release-2.0 |
 
 ## Layout of the repository
 
@@ -91,9 +80,9 @@ Release 1.0's figures are in `runs/release-1.0.rst`.
 | `tests/` | generated cases (`tests/cases/`, and `tests/cases4/` for four lanes), the four-state reset bench, the lane-count sweep and the scan shift bench |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO, fill and hand-off view scripts |
-| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing) and the GDS merge |
+| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing, drop share), the GDS merge, and the readers of DRC windows and of the views |
 | `eco/` | the release 1.1 ECO: RTL and bench patches, the patch generator (`cone_patch.py`), the ECO script on the 1.0 database (`function.tcl`) and the open list of 1.1 (`eco/pending`) |
-| `sic4/` | release 2.0: the patches that take the 1.1 sources to four lanes and to the four-lane cases, and the open list of 2.0 (`sic4/pending`) |
+| `sic4/` | release 2.0: the patches that take the 1.1 sources to four lanes, to the four-lane cases and to the 2.0 bench checks, the coefficient address proof (`sic4/proof/`), and the open list of 2.0 (`sic4/pending`) |
 | `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`), 1.1 (`driftwood_sic_eco.toml`) and 2.0 (`driftwood_sic4.toml`), locked limits and the open list of 1.0 |
 | `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
 | `runs/` | table and records of the runs, and `signoff.csv`, the recorded figures of the last whole sign-off run |
@@ -145,12 +134,19 @@ each supply's drop to the block's 1.5% share. `make signoff RECORD=1` writes
 the figures of 2.0 alone to `runs/signoff.csv`. A whole run takes 30 to 60
 minutes and 10 to 13 GB for each configuration.
 
-`make views` writes the hand-off views of 1.0 to `build/views/`, and `make
+`make views` writes the hand-off views of 1.0 to `build/views/`, `make
 eco-views` those of 1.1 to `build/eco/views/` (`make eco-views-compare`
-writes both and compares them): the GDS, the
+writes both and compares them), and `make sic4-views` those of 2.0 to
+`build/sic4/views/` (`make sic4-views-compare` holds its models and netlist
+against those of 1.1): the GDS, the
 abstract LEF, Liberty timing models at SS and at FF (each from a session with
 one corner loaded and an SDC without driving cells), the netlist with and
 without supply pins, the SPEF and a standalone SDC.
+
+`make sic4-coef-proof` proves that a lane's coefficient address holds while
+its read is pending, on a copy of the 2.0 RTL with the properties of
+`sic4/proof/` added. It runs outside CI and needs Yosys with the slang
+front end, SymbiYosys and Yices.
 
 The flow reads its settings from the file that `FLOW_SETTINGS` names
 (default `flow/settings.tcl`). Where that file sets `abstract_cover_layers`
@@ -164,29 +160,58 @@ so their abstract follows the block's own shapes.
 
 ## RTL freeze
 
-The RTL is frozen (specification, section RTL freeze). The outline is
-327.02 um by 81.81 um, die equal to core, from 63% utilization. An RTL change
-now needs a reason from a report, a review or a failing test, written in its
-commit message.
+The RTL is frozen (specification, section RTL freeze). The outline of 1.0
+and 1.1 is 327.02 um by 81.81 um (26,754 um2), and that of 2.0 is
+347.652 um by 87.21 um (30,318.7 um2), each with the die equal to the core
+and derived from 63% utilization. Both are goals of their locked limits. An
+RTL change now needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 ## Status
 
-Release 2.0, in progress (figures of the layout of commit 7746f38,
-`runs/signoff-05.rst`):
+Release 2.0 is signed off (`runs/release-2.0.rst`). Closed for 2.0:
 
-* Closed: the four-lane layout is routed, filled and streamed, with no router
-  violation; its own checks pass (stage spread 9.0 ps at most, `clk` skew
-  26.1 ps at SS, SLVT 3.9%, 8 chains of 2,154 flops, utilization 62.0%), and
-  `make signoff RECORD=1` from a clean checkout ended in `SIGNOFF PASS` for
-  1.0, 1.1 and 2.0. 2.0 reads setup +12.8 / +181.6 / +225.6 ps at SS, TT and
-  FF, hold +21.4 / +9.6 / +5.6 ps, a static drop of 0.88% (VDD) and 0.90%
-  (VSS) within the block's 1.5% share, 53.8 mW, and 108,626 cells on
-  30,318.7 um2. The covered abstract is written and checked.
-* Open: the die area is not yet a goal of the locked limits; DRC beyond the
-  run's 63 of 315 windows, the release run and the hand-off of the views
-  follow with the release. Two mutants survive without a better test, and
-  the rtl check rests 1,949 compare points on random cycles
-  (`runs/signoff-05.rst`).
+* The four-lane layout is routed, filled and streamed with no router
+  violation, and its own checks pass: stage spread 9.0 ps at most, `clk`
+  skew 26.1 ps at SS within the 30 ps aim, SLVT 3.9%, 163 cloned registers
+  with 586 copies, 8 chains of 2,154 flops that shift in the final netlist,
+  1,008 spare cells in 56 groups, utilization 62.0%.
+* The outline is a goal of the locked limits (at most 30,320 um2) and
+  passes. The static drop, 0.87% (VDD) and 0.89% (VSS), is within the
+  block's 1.5% share of the 3% budget.
+* The signed-off run's DRC and 21 further seeds found no marker outside the
+  SRAM black boxes on 303 of the 315 windows (`runs/release-2.0.rst`).
+* The 2.0 hand-off views are built and checked (`make sic4-views`), with
+  an abstract that covers the outline on M1 to M7, and the models are held
+  against those of 1.1 (`make sic4-views-compare`, `doc/integration.rst`).
+
+Open for 2.0 (`sic4/pending` and otherwise):
+
+* `drc_macro_pins`: 170 M4.S.2 markers at 85 fakeram pins, every one between
+  a signal pin and a supply stripe that the kit's abstract draws 24 nm
+  apart, as in 1.x. The kit's files may not be changed. 12 windows of the
+  315 (3.8% of the die) have not been judged by any seed, so DRC has not
+  covered the whole die of 2.0.
+* `mutant_sfb_beat`, `mutant_coef_pending`: mutants 7 and 97 survive the
+  sign-off mutant check. Each has a new test from the specification that
+  does not catch it. Mutant 7 changes only SRAM address pins while their
+  chip enable is low. For mutant 97 a proof shows that a lane's address
+  cannot change while its read is pending (`make sic4-coef-proof`).
+* The equivalence checker proves the synthesized netlist equal to the RTL,
+  and the final netlist is proved equal to the synthesized one by open
+  tools (`make sic4-layout-equiv`), with registers paired by name and the
+  112 spare flops the only unpaired registers, from an all-zero start.
+* The sign-off RTL comparison rests 1,949 of 52,563 compare points, all in
+  the lanes' partial-product registers, on random cycles rather than a
+  proof.
+* Setup at SS has 12.8 ps of slack and hold at FF 5.6 ps. The drop and the
+  power count the SRAMs at the power that the configuration gives them.
+* The scan shift simulation models LVT and SLVT cells by their RVT twins.
+* The random-start reset run at four lanes runs in CI at seed 7 only, and
+  `make signoff` does not run it for 2.0.
+
+The open lists of 1.0 (`signoff/pending`) and 1.1 (`eco/pending`) stay as
+they were released, and what follows holds for those layouts.
 
 Closed for release 1.1:
 
