@@ -61,8 +61,8 @@ named, they all come from the released layouts:
      - ``make sic4-views`` and ``make sic4-views-compare`` on that layout
    * - DRC seeds 2.0
      - ``signoff run signoff/driftwood_sic4.toml --only drc`` with further
-       seeds on the 2.0 GDS, which judged 303 of its 315 windows
-       (release-2.0 record, section DRC over the whole die)
+       seeds on the 2.0 GDS, which judged all of its 315 windows between
+       them (release-2.0 record, section DRC over the whole die)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
@@ -911,7 +911,7 @@ views). Each Liberty model is written in a session with its corner alone.
    * - View
      - 2.0 against 1.1
    * - ``driftwood_sic.gds``
-     - new layout, 14 SRAM black boxes; DRC on 303 of 315 windows finds only
+     - new layout, 14 SRAM black boxes; DRC on all 315 windows finds only
        the M4.S.2 markers inside the fakeram abstracts (DRC seeds 2.0)
    * - ``driftwood_sic.lef``
      - new size and pin positions, the same 201 pins on the same edges and
@@ -1192,6 +1192,6 @@ These points are open until a chip-level run covers them:
   put 19 M4 signal pins of each fakeram7_256x32 and 12 of each
   fakeram7_64x21 24 nm from an M4 supply stripe of the same macro. DRC
   reports these as M4.S.2 markers: 186 at 93 pins on 1.0 and 1.1, and
-  170 at 85 pins on the 303 of 315 windows judged on 2.0 (DRC seeds, DRC
-  seeds 2.0). A chip GDS with real SRAM
+  186 at 93 pins on 2.0, all 315 windows judged (DRC seeds, DRC seeds
+  2.0). A chip GDS with real SRAM
   layouts replaces those cells.

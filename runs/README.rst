@@ -221,4 +221,4 @@ sign-off run recorded (``make signoff RECORD=1``).
      - 0
      - +21.4 SS, +5.6 FF
      - 0
-     - 0 in the run (63 of 315 windows); M4.S.2 inside SRAM abstracts with further seeds
+     - 0 in the run (63 of 315 windows); M4.S.2 inside SRAM abstracts with further seeds over all 315 windows

@@ -429,12 +429,16 @@ their record dates alone: ``scripts/gds_window_diff.py`` finds no window in
 which any shape differs, and both builds' final DEFs are byte-identical.
 
 The draw is not uniform over the die. Windows along the north and south
-edges came up in few draws, and the later seeds added two or three new
+edges came up in few draws, and the later seeds added one to three new
 windows each. From seed 103 on we started several seeds at a time, read
-the windows that each had cut before its deck ran, and let only the seed
-with the most windows not yet judged go on. The others were stopped before
-their deck ran and are not counted. The table lists every seed that was
-judged, in the order run:
+the windows that each had cut before its deck ran, and let only the seeds
+that drew a window not yet judged go on. The others were stopped before
+their deck ran and are not counted. Seeds up to 253 ran before the release
+run landed; seeds 260 to 375 ran after it, on 2026-12-25 from 11:58 to
+15:08 UTC, on the same GDS, and screened 123 candidate seeds between them,
+of which 11 went on. The last window, 26 on the south edge, came up in one
+candidate of those 123. The table lists every seed that was judged, in the
+order run:
 
 .. list-table::
    :header-rows: 1
@@ -531,18 +535,62 @@ judged, in the order run:
      - 16
      - 303 (96.2%)
      - 2
+   * - 260
+     - 12
+     - 305 (96.8%)
+     - 2 (30, 246)
+   * - 288
+     - 18
+     - 306 (97.1%)
+     - 1 (96)
+   * - 294
+     - 24
+     - 307 (97.5%)
+     - 1 (306)
+   * - 297
+     - 6
+     - 308 (97.8%)
+     - 1 (303)
+   * - 304
+     - 16
+     - 309 (98.1%)
+     - 1 (31)
+   * - 306
+     - 8
+     - 310 (98.4%)
+     - 1 (279)
+   * - 307
+     - 2
+     - 311 (98.7%)
+     - 1 (166)
+   * - 310
+     - 2
+     - 312 (99.0%)
+     - 1 (310)
+   * - 325
+     - 24
+     - 313 (99.4%)
+     - 1 (5)
+   * - 346
+     - 32
+     - 314 (99.7%)
+     - 1 (93)
+   * - 375
+     - 10
+     - 315 (100.0%)
+     - 1 (26)
 
 .. code-block:: text
 
-   scripts/drc_windows.py on the sign-off run and the 21 seeds:
-   judged at least once: 303 of 315 windows (96.2%), 29165.8 of 30318.7 um2 of the die (96.2%)
-   distinct markers: 170 (M4.S.2), 170 inside a macro's outline, 0 outside
-   never judged: 5 26 30 31 93 96 166 246 279 303 306 310
+   scripts/drc_windows.py on the sign-off run and the 32 seeds:
+   judged at least once: 315 of 315 windows (100.0%), 30318.7 of 30318.7 um2 of the die (100.0%)
+   distinct markers: 186 (M4.S.2), 186 inside a macro's outline, 0 outside
 
 Windows are numbered by row from the south-west, 35 to a row. Every window
-but 12 was judged at least once, and the 12 left hold 3.8% of the die. The
-seeds were stopped at 10:53 UTC to land the release, so DRC has not judged
-the whole die of 2.0.
+of the die was judged at least once, so DRC has judged the whole die of 2.0,
+in 33 runs of the deck and in none alone. When the release run landed, 303
+windows (96.2%) had been judged and 170 markers found; the 12 windows left
+were 5 26 30 31 93 96 166 246 279 303 306 310.
 
 Every judged marker is M4.S.2, the 40 nm spacing on M4, and lies inside the
 outline of a fakeram black box, between a signal pin and an M4 supply
@@ -568,13 +616,14 @@ found to fix.
      - all 12 of each
    * - ``u_afb_tx.u_taps``
      - fakeram7_64x21
-     - 8
-     - 4 of 12, the rest in unjudged windows
+     - 24
+     - all 12
 
 The fakeram7_64x28 and fakeregfile_64x64 abstracts have no such pins, as in
-1.x. With every such pin of the six macros counted, the whole die would
-hold 186 markers, the same as 1.0 and 1.1, and the 16 not yet seen are
-expected at the other 8 pins of ``u_afb_tx.u_taps``.
+1.x. The whole die holds 186 markers at 93 pins, the same count as 1.0 and
+1.1; the 16 found after the release run are at the other 8 pins of
+``u_afb_tx.u_taps``, all in window 306 (seed 294). The other markers of the
+later seeds repeat ones already found.
 
 Views
 -----
@@ -610,9 +659,9 @@ Open at release
 The sign-off command's release bars left no item open. The open list of 2.0,
 ``sic4/pending``, holds three rows:
 
-* ``drc_macro_pins``: 170 M4.S.2 markers at 85 fakeram pins, all inside the
-  kit's abstracts, on 303 of 315 windows. 12 windows (3.8% of the die) were
-  not judged by any seed.
+* ``drc_macro_pins``: 186 M4.S.2 markers at 93 fakeram pins, all inside the
+  kit's abstracts, over all 315 windows of the die (303 when the release
+  run landed).
 * ``mutant_sfb_beat`` and ``mutant_coef_pending``: survivors 7 and 97 with
   the readings above.
 

@@ -57,7 +57,7 @@ Release 2.0, from the runs of `runs/release-2.0.rst` (release-2.0 is the
 | Clock skew, `clk` | 30 ps aimed | 26.1 ps SS, 17.3 ps FF | own checks in release-2.0 |
 | Static IR drop | at most 3% per rail, of which 1.5% for the block | 0.87% VDD, 0.89% (6.2 mV) VSS | release-2.0, `make ir-share` |
 | Power, TT workload | | 52.5 mW, of which SRAMs 29.3 and leakage 1.9 | release-2.0 |
-| DRC, LVS, router violations | none | none in the run (DRC on 63 of 315 windows). Twenty-one further seeds judged 303 of the 315 windows (96.2%) and found 170 M4.S.2 markers, all inside the kit's fakeram abstracts, as on 1.x (open) | release-2.0, DRC seeds in `runs/release-2.0.rst` |
+| DRC, LVS, router violations | none | none in the run (DRC on 63 of 315 windows). Thirty-two further seeds judged all 315 windows between them and found 186 M4.S.2 markers, all inside the kit's fakeram abstracts, as on 1.x (open) | release-2.0, DRC seeds in `runs/release-2.0.rst` |
 | SLVT share | at most 25% of cells | 3.9% | own checks in release-2.0 |
 | Utilization | 63% | 62.0% routed | release-2.0 |
 | Stage balance | within 50 ps in every lane | 9.0 ps at most | own checks in release-2.0 |
@@ -179,19 +179,20 @@ Release 2.0 is signed off (`runs/release-2.0.rst`). Closed for 2.0:
 * The outline is a goal of the locked limits (at most 30,320 um2) and
   passes. The static drop, 0.87% (VDD) and 0.89% (VSS), is within the
   block's 1.5% share of the 3% budget.
-* The signed-off run's DRC and 21 further seeds found no marker outside the
-  SRAM black boxes on 303 of the 315 windows (`runs/release-2.0.rst`).
+* The signed-off run's DRC and 32 further seeds judged every one of the 315
+  windows and found no marker outside the SRAM black boxes
+  (`runs/release-2.0.rst`).
 * The 2.0 hand-off views are built and checked (`make sic4-views`), with
   an abstract that covers the outline on M1 to M7, and the models are held
   against those of 1.1 (`make sic4-views-compare`, `doc/integration.rst`).
 
 Open for 2.0 (`sic4/pending` and otherwise):
 
-* `drc_macro_pins`: 170 M4.S.2 markers at 85 fakeram pins, every one between
-  a signal pin and a supply stripe that the kit's abstract draws 24 nm
-  apart, as in 1.x. The kit's files may not be changed. 12 windows of the
-  315 (3.8% of the die) have not been judged by any seed, so DRC has not
-  covered the whole die of 2.0.
+* `drc_macro_pins`: 186 M4.S.2 markers at 93 fakeram pins over the whole
+  die, every one between a signal pin and a supply stripe that the kit's
+  abstract draws 24 nm apart, as in 1.x. The kit's files may not be
+  changed. No single run judges the whole die: it took the sign-off run's
+  draw and 32 further seeds.
 * `mutant_sfb_beat`, `mutant_coef_pending`: mutants 7 and 97 survive the
   sign-off mutant check. Each has a new test from the specification that
   does not catch it. Mutant 7 changes only SRAM address pins while their
