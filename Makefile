@@ -323,7 +323,7 @@ eco-ci:
 
 sic4-ci: sic4-src
 	$(SIC4_MAKE) bench
-	$(MAKE) eco-reset-random RESET_SEED=7 LANES=4
+	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random RESET_SEED=$$seed LANES=4 || exit 1; done
 	$(SIC4_MAKE) fourstate
 	$(SIC4_MAKE) synth
 	$(SIC4_MAKE) place

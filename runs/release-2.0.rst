@@ -675,6 +675,9 @@ Not checked, or not in full:
   proves the final netlist equal to the synthesized one with registers
   paired by name and the 112 spare flops unpaired.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
-* The random-start reset run at four lanes runs in CI at seed 7 alone.
+* The random-start reset run at four lanes ran in the release's CI at seed
+  7 alone. After the release, ``make eco-reset-random LANES=4`` passed at
+  seeds 1 to 12 on the same RTL (15 s each), and CI now runs seeds 7, 3 and
+  11 at four lanes, as it does at three.
 * The power and the drop rest on the SRAM figures of the kit's Liberty and
   the configuration, and no chip tool has read the views.

@@ -51,7 +51,7 @@ Release 2.0, from the runs of `runs/release-2.0.rst` (release-2.0 is the
 | Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, release-2.0 |
 | Adaptation step | at most 192 cycles | 141 | bench `workload`, release-2.0 |
 | Output against the model | bit-exact | bit-exact, 7 of 7 runs at four lanes, RTL and both netlists | release-2.0 (bench, gatesim) |
-| Reset clear | the sweep zeroes every ring, history and bank address | every ring address cleared at four lanes, seed 7 | random-start reset run at four lanes in CI (`make sic4-ci`) |
+| Reset clear | the sweep zeroes every ring, history and bank address | every ring address cleared at four lanes, seeds 7, 3 and 11 | random-start reset run at four lanes in CI (`make sic4-ci`) |
 | Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +12.8, +181.6, +225.6 ps | release-2.0 |
 | Hold, both modes | slack >= 0 at SS, TT, FF | +21.4, +9.6, +5.6 ps | release-2.0 |
 | Clock skew, `clk` | 30 ps aimed | 26.1 ps SS, 17.3 ps FF | own checks in release-2.0 |
@@ -208,7 +208,8 @@ Open for 2.0 (`sic4/pending` and otherwise):
 * Setup at SS has 12.8 ps of slack and hold at FF 5.6 ps. The drop and the
   power count the SRAMs at the power that the configuration gives them.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
-* The random-start reset run at four lanes runs in CI at seed 7 only, and
+* The random-start reset run at four lanes runs in CI at seeds 7, 3 and 11
+  (seeds 1 to 12 passed after the release, `runs/release-2.0.rst`), and
   `make signoff` does not run it for 2.0.
 
 The open lists of 1.0 (`signoff/pending`) and 1.1 (`eco/pending`) stay as
