@@ -46,7 +46,8 @@ slvt-share:
 
 final-layout-check:
 	$(call check_run,final_layout_check,DEF=$(CHECK_DEF) ROUTED=1 CHECKS="utilization macros pins layers scan spares" \
-		CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.txt PENDING=$(CHECK_PENDING) $(CHECK_PNR) scripts/check_layout.tcl)
+		CHAIN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.txt PENDING=$(CHECK_PENDING) \
+		$(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) $(CHECK_PNR) scripts/check_layout.tcl)
 
 clone-check:
 	$(call check_run,clone_check,python3 scripts/check_clones.py $(LAYOUT_DIR)/clone_report.txt $(CHECK_PENDING))

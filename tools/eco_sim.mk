@@ -1,21 +1,23 @@
 ECO_RESET_RTL ?= 1.1
 ECO_LANES = $(if $(LANES),$(LANES),3)
 ECO_RESET_RUN = reset-random-$(ECO_RESET_RTL)-seed$(RESET_SEED)-lanes$(ECO_LANES)
-ECO_RESET_DIR = $(ECO_DIR)/$(ECO_RESET_RUN)
-ECO_PENDING ?= $(if $(filter 1.0,$(ECO_RESET_RTL)),signoff/pending,eco/pending)
-ECO_RESET_FILES = $(if $(filter 1.0,$(ECO_RESET_RTL)),$(SIM_FILES),$(ECO_RTL_FILES) \
-	$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/macro/*.sv))))
+ECO_RESET_SRC = $(if $(filter 2.1,$(ECO_RESET_RTL)),$(ECO21_SRC),$(ECO_SRC))
+ECO_RESET_DIR = $(if $(filter 2.1,$(ECO_RESET_RTL)),$(ECO21_DIR),$(ECO_DIR))/$(ECO_RESET_RUN)
+ECO_PENDING ?= $(if $(filter 1.0,$(ECO_RESET_RTL)),signoff/pending,$(if $(filter 2.1,$(ECO_RESET_RTL)),eco/2.1/pending,eco/pending))
+ECO_RESET_FILES = $(if $(filter 1.0,$(ECO_RESET_RTL)),$(SIM_FILES),$(addprefix $(ECO_RESET_SRC)/,$(RTL_FILES)) \
+	$(addprefix $(ECO_RESET_SRC)/,$(sort $(wildcard rtl/macro/*.sv))))
 
 .PHONY: eco-reset-random
 
 # The patched reset bench from a random start, on the patched RTL or, with ECO_RESET_RTL=1.0, on
-# rtl/ as committed. A miss passes only where ECO_PENDING names its key, and the run then ends open.
-eco-reset-random: sim-tools eco-src
-	@case "$(ECO_RESET_RTL)" in 1.0|1.1) ;; *) echo "eco-reset-random: ECO_RESET_RTL is 1.0 or 1.1, not $(ECO_RESET_RTL)"; exit 1;; esac
+# rtl/ as committed, and with ECO_RESET_RTL=2.1 the 2.1 copy's bench on its RTL. A miss passes only
+# where ECO_PENDING names its key, and the run then ends open.
+eco-reset-random: sim-tools eco-src $(if $(filter 2.1,$(ECO_RESET_RTL)),eco21-src)
+	@case "$(ECO_RESET_RTL)" in 1.0|1.1|2.1) ;; *) echo "eco-reset-random: ECO_RESET_RTL is 1.0, 1.1 or 2.1, not $(ECO_RESET_RTL)"; exit 1;; esac
 	@test -f "$(ECO_PENDING)" || { echo "$(ECO_RESET_RUN): FAIL, no pending file $(ECO_PENDING)"; exit 1; }
 	@rm -rf $(ECO_RESET_DIR)
 	@mkdir -p $(ECO_RESET_DIR)
-	@printf '%s\n' $(ECO_RESET_FILES) $(ECO_SRC)/tests/reset/reset_random_tb.sv "-v $(SIM_ICG_MODEL)" \
+	@printf '%s\n' $(ECO_RESET_FILES) $(ECO_RESET_SRC)/tests/reset/reset_random_tb.sv "-v $(SIM_ICG_MODEL)" \
 		> $(ECO_RESET_DIR)/files.f
 	@start=$$(date +%s); \
 	$(SIM) sim -f $(ECO_RESET_DIR)/files.f --top reset_random_tb -G LANES=$(ECO_LANES) \

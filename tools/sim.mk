@@ -7,6 +7,8 @@ SIM_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macro/*.sv))
 SIM_OPTIONS = --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE_BENCH ?= tests/fourstate/fourstate_tb.sv
+LANES_BENCH ?= tests/lanes/lanes_tb.sv
 LANES_DIR = $(BUILD)/lanes
 RESET_SEED ?= 7
 RESET_RUN = reset-random-seed$(RESET_SEED)
@@ -23,7 +25,7 @@ sim-tools:
 fourstate: sim-tools
 	@rm -rf $(FOURSTATE_DIR)
 	@mkdir -p $(FOURSTATE_DIR)
-	@printf '%s\n' $(SIM_FILES) tests/fourstate/fourstate_tb.sv "-v $(SIM_ICG_MODEL)" > $(FOURSTATE_DIR)/files.f
+	@printf '%s\n' $(SIM_FILES) $(FOURSTATE_BENCH) "-v $(SIM_ICG_MODEL)" > $(FOURSTATE_DIR)/files.f
 	@start=$$(date +%s); \
 	$(SIM) sim -f $(FOURSTATE_DIR)/files.f --top fourstate_tb $(if $(LANES),-G LANES=$(LANES)) $(SIM_OPTIONS) \
 		> $(FOURSTATE_DIR)/sim.log 2>&1; \
@@ -40,7 +42,7 @@ fourstate: sim-tools
 lanes: sim-tools
 	@rm -rf $(LANES_DIR)
 	@mkdir -p $(LANES_DIR)
-	@printf '%s\n' $(SIM_FILES) tests/lanes/lanes_tb.sv "-v $(SIM_ICG_MODEL)" > $(LANES_DIR)/files.f
+	@printf '%s\n' $(SIM_FILES) $(LANES_BENCH) "-v $(SIM_ICG_MODEL)" > $(LANES_DIR)/files.f
 	@failed=""; \
 	for count in $(SIM_LANES); do \
 		log=$(LANES_DIR)/lanes_$$count.log; \
