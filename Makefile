@@ -75,6 +75,52 @@ $(SIC4_SRC_STAMP): $(ECO_SRC_STAMP) FORCE
 clean::
 	rm -rf $(SIC4_DIR)
 
+# RELEASE 2.1
+# A metal-only ECO on the 2.0 layout: INFO gains the revision field. The patches in eco/2.1/ apply to
+# a copy of the 2.0 sources, and the 1.1 patch list (eco/*.patch) does not match them, so the 1.1
+# and 2.0 sources stay as they are.
+ECO21_DIR = $(BUILD)/eco21
+ECO21_SRC = $(ECO21_DIR)/src
+ECO21_PATCHES = $(sort $(wildcard eco/2.1/*.patch))
+ECO21_SRC_STAMP = $(ECO21_SRC).sha256
+ECO21_RTL_FILES = $(addprefix $(ECO21_SRC)/,$(RTL_FILES))
+ECO21_CONFIG = signoff/driftwood_sic4_eco.toml
+ECO21_PLUSARGS = +test=info
+ECO21_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO21_DIR) RTL_FILES="$(ECO21_RTL_FILES)" \
+	LANES=4 FLOW_SETTINGS=flow/settings_sic4.tcl SIGNOFF_CONFIG=$(ECO21_CONFIG) CHECK_PENDING=eco/2.1/pending
+
+.PHONY: eco21-src eco21-bench eco21-synth
+
+eco21-src: $(ECO21_SRC_STAMP)
+
+$(ECO21_SRC_STAMP): $(SIC4_SRC_STAMP) FORCE
+	@mkdir -p $(ECO21_DIR)
+	@sha256sum $(SIC4_SRC_STAMP) $(ECO21_PATCHES) scripts/eco_design.py > $@.new
+	@echo "$(ECO21_PLUSARGS)" >> $@.new
+	@if cmp -s $@.new $@ && [ -f $(ECO21_SRC)/design.json ]; then rm $@.new; else \
+		rm -rf $(ECO21_SRC) && mkdir -p $(ECO21_SRC) && \
+		cp -r $(SIC4_SRC)/rtl $(SIC4_SRC)/tb $(SIC4_SRC)/tests $(ECO21_SRC)/ && \
+		for patch in $(ECO21_PATCHES); do \
+			patch -p1 -s -d $(ECO21_SRC) < $$patch || { echo "eco21: $$patch does not apply"; rm -rf $(ECO21_SRC) $@.new; exit 1; }; \
+		done && \
+		python3 scripts/eco_design.py design.json $(ECO21_SRC) tests/cases4 $(ECO21_PLUSARGS) > $(ECO21_SRC)/design.json && \
+		mv $@.new $@ && echo "eco21: sources in $(ECO21_SRC) (2.0 sources + $(words $(ECO21_PATCHES)) patches)"; \
+	fi
+
+# The 2.1 copy's own benches: the four-state run, the lane counts and the random-start reset.
+.PHONY: eco21-sims
+
+eco21-sims: eco21-src
+	$(ECO21_MAKE) fourstate FOURSTATE_BENCH=$(ECO21_SRC)/tests/fourstate/fourstate_tb.sv
+	$(ECO21_MAKE) lanes LANES_BENCH=$(ECO21_SRC)/tests/lanes/lanes_tb.sv
+	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random ECO_RESET_RTL=2.1 RESET_SEED=$$seed LANES=4 || exit 1; done
+
+eco21-bench: eco21-src
+	signoff run $(ECO21_CONFIG) --only lock,design,bench --out $(ECO21_DIR)/signoff-bench
+
+clean::
+	rm -rf $(ECO21_DIR)
+
 include $(wildcard tools/*.mk)
 
 # SIGN-OFF
@@ -103,12 +149,12 @@ eco-own-signoff-checks: eco-gds eco-reset-runs
 	$(MAKE) fourstate RTL_FILES="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
 	$(MAKE) own-checks LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_PENDING=eco/pending
 
-# make signoff builds and judges 1.0, 1.1 and 2.0 in turn. The 1.x configurations run without
-# recording, so that their record checks judge the rebuilt layouts against the released figures;
-# RECORD=1 records 2.0 alone.
-.PHONY: signoff-1x sic4-signoff
+# make signoff builds and judges 2.0 and 2.1 in turn. 2.0 runs without recording, so that its
+# record check judges the rebuilt layout against the released figures; RECORD=1 records 2.1 alone.
+# signoff-1x builds and judges 1.0 and 1.1 in the same way.
+.PHONY: signoff-1x sic4-signoff eco21-signoff eco21-own-signoff-checks
 
-signoff: signoff-1x sic4-signoff
+signoff: sic4-signoff eco21-signoff
 
 signoff-1x: own-signoff-checks eco-own-signoff-checks
 	status=0; \
@@ -191,6 +237,20 @@ $(ECO_GDS): $(ECO_LAYOUT_DIR)/gds.sha256
 	@mv $@.part $@
 	@grep '^merge:' $(ECO_LAYOUT_DIR)/logs/gds.log
 
+# The 2.1 layout is merged the same way.
+ECO21_GDS = $(ECO21_LAYOUT_DIR)/driftwood_sic.gds
+
+$(ECO21_LAYOUT_DIR)/gds.sha256: $(ECO21_FINAL_DEF) FORCE
+	@{ sha256sum $(ECO21_FINAL_DEF) scripts/merge_gds.py; python3 -c 'import klayout.db; print(klayout.db.__version__)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO21_GDS): $(ECO21_LAYOUT_DIR)/gds.sha256
+	@rm -f $@
+	python3 scripts/merge_gds.py $(ECO21_FINAL_DEF) $@.part $(MACRO_MASTERS) > $(ECO21_LAYOUT_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO21_LAYOUT_DIR)/logs/gds.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@grep '^merge:' $(ECO21_LAYOUT_DIR)/logs/gds.log
+
 # VIEWS OF RELEASE 1.1
 # The ECO keeps the outline and the pins, so the abstract's header and pins must equal those of 1.0,
 # the constraints must be the same and the models must hold the same arcs. The abstract's
@@ -219,6 +279,12 @@ layout-equiv: $(NETLIST) $(FINAL_NETLIST)
 
 eco-layout-equiv: $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/final.v
 	python3 scripts/layout_equiv.py $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/layout-equiv
+
+# The 2.1 final netlist against the patched RTL's netlist.
+.PHONY: eco21-layout-equiv
+
+eco21-layout-equiv: eco21-synth eco21-final-netlist
+	python3 scripts/layout_equiv.py $(ECO21_NETLIST) $(ECO21_LAYOUT_DIR)/final.v $(ECO21_DIR)/layout-equiv
 
 clean::
 	rm -rf $(BUILD)/layout-equiv
@@ -301,6 +367,7 @@ ci:
 	$(MAKE) views
 	$(MAKE) eco-ci
 	$(MAKE) sic4-ci
+	$(MAKE) eco21-ci
 
 # The ECO of release 1.1: patched sources, reset runs, its bench, the ECO stage on the layout just
 # built, and the equivalence of the patched netlist to the patched RTL and to the ECO's layout.
@@ -338,6 +405,21 @@ sic4-ci: sic4-src
 	$(SIC4_MAKE) synth-equiv
 	$(SIC4_MAKE) layout-equiv
 	$(SIC4_MAKE) gds
+
+# Release 2.1: its patched sources, bench and benches, the ECO stage on the 2.0 layout that sic4-ci
+# built, the route and spare checks, the masks changed, and the equivalence of its netlists.
+.PHONY: eco21-ci
+
+eco21-ci: eco21-src
+	$(MAKE) eco21-bench
+	$(MAKE) eco21-sims
+	$(MAKE) eco21-layout
+	$(MAKE) eco21-route-check
+	$(MAKE) final-layout-check LAYOUT_DIR=$(ECO21_LAYOUT_DIR) FLOW_SETTINGS=flow/settings_sic4.tcl \
+		CHECK_PENDING=eco/2.1/pending SPARES_USED=$(ECO21_SPARES_USED)
+	$(MAKE) eco21-synth-equiv
+	$(MAKE) eco21-layout-equiv
+	$(MAKE) eco21-masks
 
 clean::
 	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff \
@@ -384,6 +466,59 @@ sic4-coef-proof: sic4-src
 sic4-signoff: sic4-src
 	$(SIC4_MAKE) own-signoff-checks
 	status=0; \
-	signoff run $(SIC4_CONFIG) $(if $(RECORD),--record) || status=1; \
+	signoff run $(SIC4_CONFIG) || status=1; \
 	$(SIC4_MAKE) ir-share || status=1; \
 	exit $$status
+
+# 2.1 on the 2.0 layout just built: its own checks, the whole sign-off run and the drop share.
+ECO21_SPARES_USED = $(ECO21_LAYOUT_DIR)/reports/spares_used.txt
+
+eco21-own-signoff-checks: eco21-gds eco21-sims
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO21_FINAL_ODB) SCAN_DIR=$(ECO21_DIR)/scan-final \
+		SCAN_CHAIN_REPORT=$(ECO21_LAYOUT_DIR)/reports/scan_chains.txt LANES=4
+	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(ECO21_LAYOUT_DIR) FLOW_SETTINGS=flow/settings_sic4.tcl \
+		CHECK_PENDING=eco/2.1/pending SPARES_USED=$(ECO21_SPARES_USED)
+	$(MAKE) --no-print-directory eco21-route-check eco21-masks eco21-layout-equiv
+
+eco21-signoff: eco21-own-signoff-checks
+	status=0; \
+	signoff run $(ECO21_CONFIG) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory ir-share IR_REPORT=$(BUILD)/signoff/driftwood_sic4_eco/report.json \
+		CHECK_PENDING=eco/2.1/pending || status=1; \
+	exit $$status
+
+# The 2.1 route check reads the ECO stage's log and timing. The mask comparison lists the layers
+# whose shapes differ from 2.0 and fails on a held one.
+.PHONY: eco21-route-check eco21-masks eco21-views eco21-views-compare
+
+ECO21_HELD_LAYERS = V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+
+eco21-route-check: eco21-layout
+	python3 scripts/check_route.py $(ECO21_LAYOUT_DIR) eco/2.1/pending spare_eco
+
+eco21-masks: eco21-gds sic4-gds
+	python3 scripts/gds_layer_diff.py $(SIC4_DIR)/layout/driftwood_sic.gds $(ECO21_GDS) --held $(ECO21_HELD_LAYERS)
+
+# The 2.0 layout with the used spares and the rerouted nets marked and the macros drawn over the
+# wiring (doc/eco-2.1.png is a copy of this file).
+.PHONY: eco21-picture
+
+# A net that only lost its load has no wires left to draw.
+eco21-picture: eco21-layout
+	awk '$$1 != "open" { print $$2 }' $(ECO21_LAYOUT_DIR)/reports/route_nets.txt | sort -u > $(ECO21_LAYOUT_DIR)/reports/nets_drawn.txt
+	python3 scripts/eco_picture.py $(ECO21_FINAL_DEF) $(ECO21_SPARES_USED) $(ECO21_LAYOUT_DIR)/reports/nets_drawn.txt \
+		$(ECO21_LAYOUT_DIR)/eco.png $(MACRO_MASTERS) > $(ECO21_LAYOUT_DIR)/logs/eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO21_LAYOUT_DIR)/logs/eco_picture.log; exit 1; }
+
+# VIEWS OF RELEASE 2.1
+# The outline, pins and constraints are those of 2.0, so the abstract must equal 2.0's line for
+# line, and the timing models must hold the same arcs; the comparison lists those that moved.
+eco21-views: eco21-gds
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_DIR=$(ECO21_LAYOUT_DIR) VIEWS_DIR=$(ECO21_DIR)/views \
+		FLOW_SETTINGS=flow/settings_sic4.tcl
+
+eco21-views-compare: eco21-views
+	$(SIC4_MAKE) views
+	python3 scripts/view_compare.py $(SIC4_DIR)/views $(ECO21_DIR)/views
+	cmp $(SIC4_DIR)/views/driftwood_sic.lef $(ECO21_DIR)/views/driftwood_sic.lef \
+		&& echo "views compare: the 2.1 abstract equals 2.0's line for line"

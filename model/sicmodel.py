@@ -404,10 +404,13 @@ def decode_lane_shift(word):
 class Block:
     """The whole block at frame level, configured through register writes."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=4, revision=0):
         if not 2 <= lanes <= 6:
             raise ValueError("LANES must be 2 to 6")
+        if not 0 <= revision <= 15:
+            raise ValueError("REVISION must be 0 to 15")
         self.lanes = lanes
+        self.revision = revision
         self.ctrl = 0
         self.step_reg = 0
         self.regularization = 0
@@ -454,7 +457,7 @@ class Block:
         if addr == REGULARIZATION:
             return self.regularization
         if addr == INFO:
-            return self.lanes
+            return self.lanes | self.revision << 4
         if LANE_BASE <= addr < LANE_BASE + 2 * self.lanes:
             index = (addr - LANE_BASE) // 2
             return self.lane_shift[index] if (addr - LANE_BASE) % 2 else self.lane_map[index]

@@ -543,7 +543,8 @@ if {[section scan]} {
 # tie cell of its group and no output wire. Every spare flop has D tied and a clock that reaches
 # clk through buffers alone, so that it hangs on the free tree, and once the tree stands it hangs
 # on a leaf. Each cell stays within half a grid pitch of its group. A layout built without spare
-# settings holds no cell named spare_. SPARE_CLOCKS names a file for each spare flop's leaf.
+# settings holds no cell named spare_. SPARE_CLOCKS names a file for each spare flop's leaf, and
+# SPARES_USED the list of spares that a metal-only change rewired.
 proc read_spare_report {path} {
   if {![file readable $path]} {
     error "cannot read the spare report $path"
@@ -711,7 +712,57 @@ if {[section spares] && ![info exists spare_grid]} {
     }
   }
 
+  # Used spares
+  # A metal-only change lists the spares that it rewired, one NAME MASTER X Y ORIENT a line with the
+  # origin in um as the DEF places it. No cell may move, so each listed cell must keep its master,
+  # origin and orientation. It is let off the tied inputs and the open output, a listed flop off
+  # its tied D alone.
+  array unset used_spare
+  if {[info exists ::env(SPARES_USED)]} {
+    set used_path $::env(SPARES_USED)
+    set orients {R0 N R180 S R90 W R270 E MY FN MX FS MXR90 FW MYR90 FE}
+    set used_lines {}
+    if {[catch {open $used_path} handle]} {
+      spare_fault "cannot read the list of used spares $used_path"
+    } else {
+      set used_lines [split [read $handle] "\n"]
+      close $handle
+    }
+    foreach line $used_lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s+(-?\d+\.\d{3})\s+(-?\d+\.\d{3})\s+(\S+)$} $line -> name master x y orient]
+          || $orient ni [dict values $orients]} {
+        spare_fault "$used_path: cannot parse '$line'"
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        spare_fault "$name is listed as a used spare but is not in the layout"
+        continue
+      }
+      if {![regexp {^spare_c\d+r\d+_(\w+)$} $name -> label] || [regexp {^tie\d+$} $label]} {
+        spare_fault "$name is listed as a used spare but is no spare gate or flop"
+        continue
+      }
+      if {[info exists used_spare($name)]} {
+        spare_fault "$name is listed twice as a used spare"
+        continue
+      }
+      set used_spare($name) 1
+      lassign [$inst getLocation] inst_x inst_y
+      set placed [format "%s %.3f %.3f %s" [[$inst getMaster] getName] [um $inst_x] [um $inst_y] \
+        [dict get $orients [$inst getOrient]]]
+      if {$placed ne [format "%s %.3f %.3f %s" $master $x $y $orient]} {
+        spare_fault "$name is a $placed in the layout, the list of used spares gives $master $x $y $orient"
+      }
+    }
+  }
+
   # Ties, open outputs and clocks
+  # A used spare needs no tie, but an input left without a net is still a fault.
   set flop_labels [lmap {label master} $spare_flops {set label}]
   set tree_built 0
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -728,6 +779,7 @@ if {[section spares] && ![info exists spare_grid]} {
       continue
     }
     set is_flop [expr {$label in $flop_labels}]
+    set is_used [info exists used_spare($name)]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ne "SIGNAL"} {
@@ -736,12 +788,12 @@ if {[section spares] && ![info exists spare_grid]} {
       set pin [$mterm getName]
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {!$is_flop && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        if {!$is_flop && !$is_used && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           spare_fault "$name/$pin drives a wire"
         }
         continue
       }
-      if {$is_flop && $pin ne "D"} {
+      if {($is_flop && $pin ne "D") || $is_used} {
         if {$net eq "NULL"} {
           spare_fault "$name/$pin is open"
         }
@@ -798,6 +850,10 @@ if {[section spares] && ![info exists spare_grid]} {
     pass [format "%d spare cells in %d groups on a %d x %d grid, %.2f%% of %d standard cells, %.1f um2; inputs tied, gate outputs open" \
       $cell_total $group_total $columns $rows [expr {100.0 * $cell_total / $standard}] $standard $area_total]
     pass "[expr {$on_root + $on_leaf}] spare flops on the free clk tree ($on_leaf on a leaf, $on_root on the root net before the tree)"
+    if {[info exists ::env(SPARES_USED)]} {
+      pass "[array size used_spare] spare cells listed as used, each of its listed master, origin and orientation:\
+        [lsort [array names used_spare]]"
+    }
   }
 }
 
