@@ -83,3 +83,21 @@ $(ECO21_LAYOUT_DIR)/final.v: $(ECO21_FINAL_ODB) flow/write_netlist.tcl
 eco21-synth-equiv: eco21-synth
 	$(MAKE) --no-print-directory synth-equiv EQ_NETLIST=$(ECO21_NETLIST) EQ_RTL_FILES="$(ECO21_RTL_FILES)" \
 		EQ_STAGES=$(ECO21_SYNTH_DIR)/stages EQ_DIR=$(ECO21_DIR)/eqcheck LANES=4
+
+# SLACK THROUGH THE USED SPARES
+# Each corner and mode in a session of its own, with the parasitics of a whole sign-off run.
+ECO21_SIGNOFF_DIR ?= $(BUILD)/signoff/driftwood_sic4_eco
+ECO21_PATHS = $(ECO21_LAYOUT_DIR)/reports/spare_paths.txt
+
+.PHONY: eco21-spare-paths
+
+eco21-spare-paths: eco21-layout
+	@rm -f $(ECO21_PATHS)
+	@for corner in SS TT FF; do for mode in func shift; do \
+		log=$(ECO21_LAYOUT_DIR)/logs/spare_paths_$${mode}_$$corner.log; \
+		$(ECO21_ENV) THREADS=2 CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc LAYOUT_DB=$(ECO21_FINAL_ODB) \
+			SPEF=$(ECO21_SIGNOFF_DIR)/parasitics/$$corner.spef SPARES_USED=$(ECO21_LAYOUT_DIR)/reports/spares_used.txt \
+			$(ECO21_PNR) eco/2.1/spare_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^through' $$log >> $(ECO21_PATHS) || { echo "no path through the used spares in $$log"; exit 1; }; \
+	done; done
+	@cat $(ECO21_PATHS) | cut -c1-90
