@@ -485,6 +485,7 @@ eco21-signoff: eco21-own-signoff-checks
 	signoff run $(ECO21_CONFIG) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory ir-share IR_REPORT=$(BUILD)/signoff/driftwood_sic4_eco/report.json \
 		CHECK_PENDING=eco/2.1/pending || status=1; \
+	$(MAKE) --no-print-directory eco21-spare-paths || status=1; \
 	exit $$status
 
 # The 2.1 route check reads the ECO stage's log and timing. The mask comparison lists the layers
