@@ -2,7 +2,7 @@
 import re
 import sys
 
-patched_path, routed_path, list_path, out_path = sys.argv[1:5]
+patched_path, routed_path, list_path, out_path, wires_path = sys.argv[1:6]
 
 
 def fail(message):
@@ -152,6 +152,15 @@ for name in sorted(set(whole) | set(branch)):
         text = entry[:at] + join_branch(entry[at:].rstrip().rstrip(";"), wires, name) + " ;"
     edits.append((begin, end, text))
     print(f"splice: {name} {'whole' if name in whole else 'branch'}, {wires.count('NEW') + 1} paths")
+
+# The changed nets' paths, one a line, for the database.
+with open(wires_path, "w") as handle:
+    for begin, end, text in sorted(edits):
+        name = patched[:begin].rsplit("\n    - ", 1)[1].split()[0]
+        handle.write(f"net {name}\n")
+        for path in re.split(r"\s*(?:\+ ROUTED|NEW)\s+", text[text.find("+ ROUTED"):].rstrip().rstrip(";")):
+            if path.strip():
+                handle.write(" ".join(path.split()) + "\n")
 
 for begin, end, text in sorted(edits, reverse=True):
     patched = patched[:begin] + text + patched[end:]
