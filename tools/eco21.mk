@@ -1,6 +1,7 @@
 # METAL-ONLY ECO (release 2.1)
 # laypnr rewires spare cells on the 2.0 filled database, routes only the changed nets in a scratch
-# session, and reads the spliced DEF back for the checks and the extracted timing. The layout
+# session, and writes their new wires into the rewired database for the checks and the extracted
+# timing. The layout
 # folder holds the file names of a 1.x layout folder, so that the own checks, the GDS merge and the
 # views run on it with LAYOUT_DIR changed.
 ECO21_SYNTH_DIR = $(ECO21_DIR)/synth
@@ -16,7 +17,7 @@ ECO21_ROUTE_LAYERS = M2 M3 M4
 ECO21_ENV = FLOW_SETTINGS=flow/settings_sic4.tcl THREADS=$(ECO21_THREADS) NETLIST=$(ECO21_NETLIST) \
 	SDC_FILES="$(LAYOUT_SDC)" LAYOUT_DIR=$(ECO21_LAYOUT_DIR)
 ECO21_STAGE_INPUTS = $(ECO21_START_DIR)/7_final.sha256 eco/2.1/patch.tcl eco/2.1/spare_eco.tcl \
-	eco/2.1/route_branches.tcl eco/2.1/splice_routes.py eco/2.1/def_to_db.tcl eco/2.1/finish.tcl $(LAYOUT_SDC) \
+	eco/2.1/route_branches.tcl eco/2.1/splice_routes.py eco/2.1/import_wires.tcl eco/2.1/finish.tcl $(LAYOUT_SDC) \
 	flow/settings_sic4.tcl flow/libs.tcl flow/units.tcl flow/corners.tcl flow/stage_report.tcl tools/eco21.mk
 
 .PHONY: eco21-layout eco21-final-netlist eco21-gds
@@ -58,9 +59,12 @@ $(ECO21_FINAL_ODB) $(ECO21_FINAL_DEF) &: $(ECO21_LAYOUT_DIR)/7_final.sha256
 		|| { tail -30 $(ECO21_LAYOUT_DIR)/logs/spare_route.log; exit 1; }
 	@grep -e '^window' -e '^nets held' -e '^branch:' -e '^router DRC' $(ECO21_LAYOUT_DIR)/logs/spare_route.log
 	python3 eco/2.1/splice_routes.py $(ECO21_LAYOUT_DIR)/patched.def $(ECO21_LAYOUT_DIR)/scratch/routed.def \
-		$(ECO21_LAYOUT_DIR)/reports/route_nets.txt $(ECO21_FINAL_DEF).part
-	@$(ECO21_ENV) DEF=$(ECO21_FINAL_DEF).part ODB=$(ECO21_FINAL_ODB).part $(ECO21_PNR) eco/2.1/def_to_db.tcl \
-		> $(ECO21_LAYOUT_DIR)/logs/spare_db.log 2>&1 || { tail -30 $(ECO21_LAYOUT_DIR)/logs/spare_db.log; exit 1; }
+		$(ECO21_LAYOUT_DIR)/reports/route_nets.txt $(ECO21_LAYOUT_DIR)/scratch/spliced.def \
+		$(ECO21_LAYOUT_DIR)/scratch/wires.txt
+	@$(ECO21_ENV) PATCHED_DB=$(ECO21_LAYOUT_DIR)/8_1_patched.odb WIRES=$(ECO21_LAYOUT_DIR)/scratch/wires.txt \
+		ODB=$(ECO21_FINAL_ODB).part DEF=$(ECO21_FINAL_DEF).part $(ECO21_PNR) eco/2.1/import_wires.tcl \
+		> $(ECO21_LAYOUT_DIR)/logs/spare_wires.log 2>&1 || { tail -30 $(ECO21_LAYOUT_DIR)/logs/spare_wires.log; exit 1; }
+	@grep '^wires:' $(ECO21_LAYOUT_DIR)/logs/spare_wires.log
 	@mv $(ECO21_FINAL_ODB).part $(ECO21_FINAL_ODB)
 	@$(ECO21_ENV) FROM_DB=7_final.odb /usr/bin/time -f "spare_eco: %e s, %M kB peak" \
 		-o $(ECO21_LAYOUT_DIR)/logs/spare_eco.time $(ECO21_PNR) eco/2.1/finish.tcl \
