@@ -222,3 +222,13 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +21.4 SS, +5.6 FF
      - 0
      - 0 in the run (63 of 315 windows); M4.S.2 inside SRAM abstracts with further seeds over all 315 windows
+   * - `release-2.1 <release-2.1.rst>`_
+     - 2.1, the INFO revision field in two spare gates of 2.0 (metal-only, 10 nets rerouted on M2 to M4), from a clean checkout of 254b3a2: make signoff RECORD=1 (SIGNOFF PASS for 2.0 and 2.1), signoff --release, views, DRC seeds 1 and 2
+     - 4
+     - 108,626
+     - 16,144
+     - +12.8 (sign-off)
+     - 0
+     - +21.4 SS, +5.6 FF
+     - 0
+     - 0 in the run (63 of 315 windows); the four changed windows by seeds 1 and 2, M4.S.2 inside SRAM abstracts only

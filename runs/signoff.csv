@@ -31,6 +31,22 @@ driftwood_sic4,setup_slack_ns,0.012822
 driftwood_sic4,synth_cells,98360
 driftwood_sic4,timed_endpoints,70648
 driftwood_sic4,wire_length_um,650258
+driftwood_sic4_eco,bench_adapt_cycles,141
+driftwood_sic4_eco,bench_latency_cycles,1777
+driftwood_sic4_eco,bench_out_interval_cycles,12
+driftwood_sic4_eco,cell_area_um2,16143.5
+driftwood_sic4_eco,core_area_um2,30318.7
+driftwood_sic4_eco,die_area_um2,30318.7
+driftwood_sic4_eco,excepted_endpoints,244
+driftwood_sic4_eco,exceptions,11
+driftwood_sic4_eco,hold_slack_ns,0.00562
+driftwood_sic4_eco,max_delays_ns,0.678
+driftwood_sic4_eco,period_ns,0.678
+driftwood_sic4_eco,power_mw,52.4875
+driftwood_sic4_eco,setup_slack_ns,0.012822
+driftwood_sic4_eco,synth_cells,98786
+driftwood_sic4_eco,timed_endpoints,70648
+driftwood_sic4_eco,wire_length_um,650348
 driftwood_sic_eco,bench_adapt_cycles,141
 driftwood_sic_eco,bench_latency_cycles,1777
 driftwood_sic_eco,bench_out_interval_cycles,12
