@@ -224,3 +224,70 @@ run that covers it.
      - The size is stated and derived in the specification (Release 2.0,
        Size); the size check holds synthesis to its ceiling.
      - size check of the whole sign-off run (``runs/signoff-05.rst``)
+
+Release 2.1
+-----------
+
+The plan for the metal-only change of INFO was reviewed by one reader, who
+found five faults. Each is answered in the plan, and each row names the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Fault
+     - Severity
+     - Answer
+     - Covered by
+   * - D21-1
+     - Six benches and the model read INFO as the whole lane count, so a
+       revision field would fail each of them, or be passed by a bench that
+       compares only part of the word.
+     - serious
+     - The 2.1 bench patch compares [3:0] with LANES and [7:4] with the
+       revision of the sources under test in every bench; the model takes the
+       revision as an argument (0 by default), and ``+test=info`` expects
+       LANES 4 and REVISION 1.
+     - the 2.1 bench, four-state, lane-count and reset runs, which pass, and
+       the info case, which fails on the 2.0 RTL; the 2.0 runs unchanged
+       (``runs/release-2.1.rst``)
+   * - D21-2
+     - A 2.1 patch in ``eco/`` would join the 1.1 patch list and change the
+       1.1 and 2.0 sources, netlists and layouts.
+     - serious
+     - The 2.1 patches stand in ``eco/2.1/``, which ``eco/*.patch`` does not
+       match, and apply to their own copy in ``build/eco21``.
+     - the 2.0 final DEF of ``make signoff`` byte-identical to the release,
+       and 1.1's sources unchanged (``runs/release-2.1.rst``)
+   * - D21-3
+     - The router reroutes a touched net whole and moves neighbours, which
+       would change wires on held layers.
+     - serious
+     - Every other wire near the change is held as special wiring in a
+       scratch session, only the changed nets are routed, on M2 to M4, and
+       their wires are spliced into the DEF; a net that gains a pin keeps its
+       wires.
+     - ``[frozen]`` with V4 to M9 held, 10 nets rerouted, and the mask
+       comparison of the two GDS (``runs/release-2.1.rst``)
+   * - D21-4
+     - The nearest spare group by straight distance can lie behind lane 0's
+       register file, whose obstructions cover M1 to M4, so its wires would
+       run around the macro and eat the read path's slack.
+     - moderate
+     - Groups are ranked by route length around the macros and their halos
+       (``scripts/spare_rank.py``), and the slack of the read path plus the
+       new legs is read before the cells are chosen.
+     - setup and hold through the used spares in the sign-off run
+       (``runs/release-2.1.rst``)
+   * - D21-5
+     - The project's own spare check fails every spare gate that drives a
+       wire, so it would fail the used spares, or pass a spare used by
+       mistake if it were loosened.
+     - moderate
+     - The ECO writes the list of spares that it used; the check exempts
+       exactly those, still requires every other spare to be tied and open,
+       and holds each used spare's place and master.
+     - the floorplan check on the 2.1 DEF, seen failing with a list that
+       leaves out a used spare (``runs/release-2.1.rst``)

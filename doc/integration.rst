@@ -10,12 +10,14 @@ places eight instances, one per receive path, and closes the chip around
 them from the hand-off views alone. These notes are for the engineer who
 places and connects them.
 
+Release 2.1, the 2.0 layout with one metal-only change, is the release.
 Release 2.0, with four lanes and 14 SRAM macros on 347.652 by 87.21 um, is
-the release. Releases 1.0 and 1.1, with three lanes and 12 SRAM macros on
+the layout that 2.1 keeps. Releases 1.0 and 1.1, with three lanes and 12 SRAM macros on
 327.024 by 81.81 um, are described first, because 2.0 keeps their
 interface, constraints, port budgets, resets and scan mode. Section Release
 2.0 gives every view, figure and position in which 2.0 differs, and it
-rules where it speaks.
+rules where it speaks. Section Release 2.1 gives what a chip that took 2.0
+must take again.
 
 Every figure below names the run that made it. Except where route-01 is
 named, they all come from the released layouts:
@@ -63,6 +65,19 @@ named, they all come from the released layouts:
      - ``signoff run signoff/driftwood_sic4.toml --only drc`` with further
        seeds on the 2.0 GDS, which judged all of its 315 windows between
        them (release-2.0 record, section DRC over the whole die)
+
+   * - release-2.1
+     - ``make signoff RECORD=1`` from a clean checkout of commit
+       254b3a2, which rebuilt 2.0 and built the 2.1 ECO and ended both
+       whole sign-off runs in ``SIGNOFF PASS``, and the sign-off's release
+       run of ``signoff/driftwood_sic4_eco.toml`` on the same 2.1 layout,
+       which also ended in ``SIGNOFF PASS`` (``runs/release-2.1.rst``)
+   * - release-2.1 views
+     - ``make eco21-views-compare`` on that layout
+   * - DRC seeds 2.1
+     - ``signoff run signoff/driftwood_sic4_eco.toml --only drc`` with seeds
+       1 and 2 on the 2.1 GDS, which judged the four windows whose shapes
+       differ from 2.0 (release-2.1 record, section DRC)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
@@ -1173,13 +1188,74 @@ AOI22, OAI21, OAI22, two scan flops on the clock tree and the scan chains,
 and two tie cells (specification, section Spare cells). The chip needs them
 only if it asks for a metal-only change of the block.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 layout with one metal-only change: INFO (0x004)
+reads ``[7:4] REVISION`` beside ``[3:0] LANES``, 0 on 2.0 and 1 on 2.1
+(``doc/interface.rst``; specification, section Release 2.1). Software reads
+INFO once after reset and takes ``[3:0]`` as the lane count and ``[7:4]``
+as the metal revision. A driver that took the whole word as the lane count
+must mask it. Nothing else in the register map, the ports, the timing or
+the modes changes.
+
+The change stands in two spare gates of group ``c00r2``. Every cell,
+filler and tie cell keeps its place and master, and the pins, the outline
+and the clock tree are those of 2.0. Only wiring on M2 to M4 and the vias
+V1 to V3 changed, so wafers of 2.0 held before V1 can be finished as 2.1.
+
+``make eco21-views`` writes the 2.1 views to ``build/eco21/views/``, and
+``make eco21-views-compare`` holds them against 2.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - View
+     - Take again
+     - 2.1 against 2.0 (release-2.1 views)
+   * - ``driftwood_sic.gds``
+     - yes
+     - shapes differ on V1, M2, V2, M3, V3 and M4 only, in four 10 um
+       windows on the west edge, below lane 0's register file; DRC of those windows
+       finds no marker outside the fakeram abstracts (DRC seeds 2.1)
+   * - ``driftwood_sic.v``, ``driftwood_sic_pg.v``
+     - yes
+     - the same instances; two spare gates and one pin of an AND5 are
+       rewired, and two nets are new
+   * - ``driftwood_sic.spef``
+     - yes
+     - the 9 rewired nets that keep wires (up to 3.2 fF more), and 217
+       other nets whose coupling changed beside them (9 by more than
+       0.1 fF, at most 0.53 fF)
+   * - ``driftwood_sic_ss.lib``, ``driftwood_sic_ff.lib``
+     - yes
+     - the same 1,091 tables; ``reg_rdata`` from ``clk_reg`` is up to
+       2.02 ps slower at SS and 0.80 ps at FF, every other arc within
+       0.02 ps; the budget of these ports is 4.5 ns
+   * - ``driftwood_sic.lef``
+     - no
+     - equal line for line
+   * - ``driftwood_sic.sdc``
+     - no
+     - equal
+
+A chip placed from the 2.0 abstract keeps its floorplan, pin access and
+supply connections. Its timing, its netlist and its merged GDS must be run
+again with the 2.1 models, netlist, parasitics and GDS.
+
 Open at integration
 -------------------
 
 These points are open until a chip-level run covers them:
 
-* No chip tool has read any view of 1.x or 2.0, and no chip-level timing,
-  DRC, LVS or drop run includes the block.
+* No chip tool has read any view of 1.x, 2.0 or 2.1, and no chip-level
+  timing, DRC, LVS or drop run includes the block.
+* The DRC of 2.1 judged the sign-off run's 63 windows and the four windows
+  whose shapes differ from 2.0. The other windows hold the shapes of 2.0,
+  which the 2.0 seeds judged, and were not run again on the 2.1 GDS.
+* A driver that reads INFO as the whole lane count reads 20 lanes on 2.1.
+  Software must take ``[3:0]`` alone.
 * 2.0 leaves the chip 1.5% of the 3% drop budget by the specification, and
   the 1.x layouts leave it 0.09% on ``VDD``. Both rest on SRAM power that is
   an estimate. A feed over M8 alone has not been analysed.

@@ -910,3 +910,51 @@ stopping 1.2 um below the north edge so that the north pins keep their room,
 and the M8 straps are left out of the bands, which leaves three M8 straps
 of each net. The rings keep the 1.x straps. M9, the via pitches and the M8 and M9
 straps' width are those of 1.x.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 layout with one metal-only change. INFO (0x004) gains
+``[7:4] REVISION`` beside ``[3:0] LANES``, so that the radio unit's software can
+tell the 2.0 layout from a later metal revision of it. REVISION reads 0 on
+2.0 (and on 1.x) and 1 on 2.1, and each later metal revision of the four-lane
+layout counts it up by one. Function, ports, timing targets and every other
+register are those of 2.0.
+
+The change is made as it would be on wafers held before metal. The RTL
+change (``REVISION`` in ``regs.sv``) and its testbench change are patches in
+``eco/2.1/`` on a copy of the 2.0 sources, and the ECO stage takes the logic
+into spare cells of the 2.0 filled database (``eco/2.1/patch.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_c00r2_nor_x1`` (NOR2x1)
+     - INFO read: address 0x004 or 0x005, even address, no write
+     - ``_089752_``, ``_065171_``
+     - ``eco21_info_read``
+   * - ``spare_c00r2_aoi22_x1`` (AOI22x1)
+     - bit 4's regularization term, low also on an INFO read while the
+       read value is taken
+     - ``_089750_``, ``_038995_``, ``eco21_info_read``, ``net10713``
+     - ``eco21_rdata4_term``, pin E of ``_173154_`` (AND5 of bit 4)
+
+The AOI22 takes over the function of the OR2 ``_173151_`` from the
+complements of its inputs, which the netlist already holds, and adds the INFO
+term, so ``acc_rdata[4]`` loads 1 on a read of INFO. The OR2 stays in place
+with its output open. Group ``c00r2`` is the nearest by route on M1 to M4
+around lane 0's register file and its halo, and the read path through the
+two cells keeps over 160 ps of setup slack at SS (``runs/release-2.1.rst``).
+
+Every cell, filler and tie cell stays where it is with its master, and the
+pins, the clock tree and the spare flops are untouched. The changed nets are
+routed on M2 to M4 with their vias to the cell pins; V4 and every layer
+above are held. A net that gains a pin keeps its wires and gets a branch
+from its nearest via; the two tie nets of the group, which lose six loads,
+are routed again. ``reports/spares_used.txt`` of the ECO stage lists the used
+spares, and the floorplan check exempts exactly those from the tie and
+open-output rules while it holds their place and master.
