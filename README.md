@@ -8,66 +8,72 @@ cancels the leakage into one uplink subband with a 24-coefficient cross-band
 kernel (the subband, its two neighbours and three third-order products, four
 taps each), adapted by order-2 decorrelated affine projection through a
 shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
-122.88 Msps stream. Release 2.0 has four lanes and 14 SRAM macros.
+122.88 Msps stream. Releases 2.0 and 2.1 have four lanes and 14 SRAM macros.
 
 <img src="doc/layout-2.0.png" alt="Release 2.0 layout" width="640">
 
 The routed release 2.0 layout, 347.652 um by 87.21 um, with lanes 0 and 1
 west and lanes 2 and 3 east of the filterbanks and the shared units
-(`make sic4-picture`, copied to `doc/layout-2.0.png`). The placement coloured by unit is in
+(`make sic4-picture`, copied to `doc/layout-2.0.png`). Release 2.1 is that
+layout with a metal-only change in two spare cells on the west edge, below
+lane 0's register file, marked in `doc/eco-2.1.png` (`make eco21-picture`) with the macro
+outlines drawn over the wiring. The placement coloured by unit is in
 `doc/floorplan-2.0.png`, and that of 1.0 in `doc/floorplan.png`.
 
-**Release 2.0** is the layout of commit 87d84a7: the 1.1 RTL at four
-lanes (`sic4/`), for an uplink of four subbands, with its own settings file
-(`flow/settings_sic4.tcl`), outline (specification, section Release 2.0),
-spare cells, clock gates placed at their registers and a power grid
-designed for the block's 1.5% share of the static drop. From a clean
-checkout with an empty build folder, `make signoff RECORD=1` rebuilt 1.0,
-1.1 and 2.0 and ended in `SIGNOFF PASS` for all three with their own checks
-and `make ir-share` passing, and `signoff run signoff/driftwood_sic4.toml
---release` ended in `SIGNOFF PASS` with 29 checks
-(`runs/release-2.0.rst`). The figures below come from those runs.
-`doc/integration.rst`, section Release 2.0, gives the chip team the 2.0
-views, which replace the 1.x ones.
+**Release 2.1** is the layout of commit 254b3a2: the 2.0 layout with
+one metal-only ECO that gives INFO (0x004) a revision field, `[7:4]
+REVISION` beside `[3:0] LANES`, so that the radio unit's software can tell
+the metal revisions of the four-lane layout apart (0 on 2.0, 1 on 2.1;
+specification, section Release 2.1). The logic stands in two spare gates of
+group `c00r2`; no cell was added, removed, moved or resized, the changed
+nets were routed on M2 to M4, and six masks changed (V1, M2, V2, M3, V3,
+M4). From a clean checkout with an empty build folder, `make signoff
+RECORD=1` rebuilt 2.0 and 2.1 and ended in `SIGNOFF PASS` for both with
+their own checks and `make ir-share` passing, and `signoff run
+signoff/driftwood_sic4_eco.toml --release` ended in `SIGNOFF PASS`
+(`runs/release-2.1.rst`). The figures below come from those runs.
+`doc/integration.rst`, section Release 2.1, tells a chip that took 2.0
+which views to take again.
 
-Releases 1.0 (commit 93cd59a) and 1.1 (commit eb7005e) are still built and
-signed off from this checkout, with their figures in `runs/release-1.0.rst`
-and `runs/release-1.1.rst`. `make signoff` builds the 1.0 layout first and
-`signoff/driftwood_sic.toml` judges it. The 1.1 ECO is a script on that
-database (`eco/function.tcl`) with its RTL and test changes as patches in
-`eco/`, which make applies to a copy of the sources under `build/eco/src/`,
-and `signoff/driftwood_sic_eco.toml` judges it. 2.0 takes that copy with the
-patches in `sic4/` on top, builds under `build/sic4/`, and
-`signoff/driftwood_sic4.toml` judges it.
+Release 2.0 (commit 87d84a7) is still built and signed off from this
+checkout: `make signoff` builds it first, `signoff/driftwood_sic4.toml`
+judges it without recording, so that its record check holds the rebuilt
+layout to its released figures, and the 2.1 ECO is a script on that
+database (`eco/2.1/`). Releases 1.0 (commit 93cd59a) and 1.1 (commit
+eb7005e) are built and signed off by `make signoff-1x`, with their figures
+in `runs/release-1.0.rst` and `runs/release-1.1.rst`. The 1.1 ECO is a
+script on the 1.0 database with its RTL and test changes as patches in
+`eco/`, 2.0 takes that copy with the patches in `sic4/` on top, and 2.1
+takes the 2.0 copy with the patches in `eco/2.1/`, each in a build folder
+of its own (`build/eco/`, `build/sic4/`, `build/eco21/`).
 
 ## Targets
 
-Release 2.0, from the runs of `runs/release-2.0.rst` (release-2.0 is the
-`make signoff RECORD=1` run, whose 2.0 figures the `--release` run repeated).
+Release 2.1, from the runs of `runs/release-2.1.rst` (release-2.1 is the
+`make signoff RECORD=1` run, whose 2.1 figures the `--release` run
+repeated).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, release-2.0 |
-| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, release-2.0 |
-| Adaptation step | at most 192 cycles | 141 | bench `workload`, release-2.0 |
-| Output against the model | bit-exact | bit-exact, 7 of 7 runs at four lanes, RTL and both netlists | release-2.0 (bench, gatesim) |
-| Reset clear | the sweep zeroes every ring, history and bank address | every ring address cleared at four lanes, seeds 7, 3 and 11 | random-start reset run at four lanes in CI (`make sic4-ci`) |
-| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +12.8, +181.6, +225.6 ps | release-2.0 |
-| Hold, both modes | slack >= 0 at SS, TT, FF | +21.4, +9.6, +5.6 ps | release-2.0 |
-| Clock skew, `clk` | 30 ps aimed | 26.1 ps SS, 17.3 ps FF | own checks in release-2.0 |
-| Static IR drop | at most 3% per rail, of which 1.5% for the block | 0.87% VDD, 0.89% (6.2 mV) VSS | release-2.0, `make ir-share` |
-| Power, TT workload | | 52.5 mW, of which SRAMs 29.3 and leakage 1.9 | release-2.0 |
-| DRC, LVS, router violations | none | none in the run (DRC on 63 of 315 windows). Thirty-two further seeds judged all 315 windows between them and found 186 M4.S.2 markers, all inside the kit's fakeram abstracts, as on 1.x (open) | release-2.0, DRC seeds in `runs/release-2.0.rst` |
-| SLVT share | at most 25% of cells | 3.9% | own checks in release-2.0 |
-| Utilization | 63% | 62.0% routed | release-2.0 |
-| Stage balance | within 50 ps in every lane | 9.0 ps at most | own checks in release-2.0 |
-| Register cloning | copies for the lanes that a register feeds | 163 registers, 586 copies, each for more than one lane | own checks in release-2.0 |
-| Scan | full scan, 8 chains within 5% | 8 chains of 2,154 flops, every flop but the 6 of the reset synchronizers, each chain shifts its pattern | scan shift in release-2.0 |
-| Coverage | 90% of lines and branches | 98.9% and 97.7%, no exclusion | release-2.0 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release-2.0 |
-| Die area | at most 30,320 um2 | 30,318.7 um2 (347.652 x 87.21 um) | release-2.0 |
-| Placed cells | about 88,000 at three lanes; four lanes planned | 108,626 routed with 1,008 spare cells (98,360 synthesized) | release-2.0 |
-| Spare cells | | 1,008 in 56 groups of 18 | own checks in release-2.0 |
+| INFO | `[3:0]` LANES, `[7:4]` REVISION | 0x14 (four lanes, revision 1) on the RTL, the synthesized and the final netlist; the same case fails on the 2.0 RTL | bench `info`, gatesim, release-2.1 |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 2 spare gates used, 10 nets rerouted (at most 10); wiring from V4 up unchanged | frozen and goals, release-2.1 |
+| Masks changed | | V1, M2, V2, M3, V3, M4 | mask comparison, release-2.1 |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, release-2.1 |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, release-2.1 |
+| Adaptation step | at most 192 cycles | 141 | bench `workload`, release-2.1 |
+| Output against the model | bit-exact | bit-exact, 8 of 8 runs at four lanes, RTL and both netlists | release-2.1 (bench, gatesim) |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +12.8, +181.3, +225.6 ps; +178.5 ps at SS through the used spares | release-2.1, slack through the spares |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +21.4, +9.6, +5.6 ps; +115.6 ps at FF through the used spares | release-2.1, slack through the spares |
+| Clock skew, `clk` | 30 ps aimed | 26.1 ps SS, 17.3 ps FF | own checks in release-2.1 |
+| Static IR drop | at most 3% per rail, of which 1.5% for the block | 0.87% VDD, 0.89% (6.2 mV) VSS | release-2.1, `make ir-share` |
+| Power, TT workload | | 52.5 mW | release-2.1 |
+| DRC, LVS, router violations | none | none in the run (DRC on 63 of 315 windows, none of them changed); seeds 1 and 2 judged the four windows whose shapes differ from 2.0, with no marker outside the fakeram abstracts | release-2.1, DRC seeds in `runs/release-2.1.rst` |
+| SLVT share | at most 25% of cells | 3.9% | own checks in release-2.1 |
+| Utilization | 63% | 62.0% routed | release-2.1 |
+| Coverage | 90% of lines and branches | 98.9% and 97.7%, no exclusion | release-2.1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release-2.1 |
+| Die area | at most 30,320 um2 | 30,318.7 um2 (347.652 x 87.21 um) | release-2.1 |
+| Placed cells | about 88,000 at three lanes; four lanes planned | 108,626 routed with 1,008 spare cells, 2 of them used | release-2.1 |
 
 ## Layout of the repository
 
@@ -80,10 +86,10 @@ Release 2.0, from the runs of `runs/release-2.0.rst` (release-2.0 is the
 | `tests/` | generated cases (`tests/cases/`, and `tests/cases4/` for four lanes), the four-state reset bench, the lane-count sweep and the scan shift bench |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO, fill and hand-off view scripts |
-| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing, drop share), the GDS merge, and the readers of DRC windows and of the views |
-| `eco/` | the release 1.1 ECO: RTL and bench patches, the patch generator (`cone_patch.py`), the ECO script on the 1.0 database (`function.tcl`) and the open list of 1.1 (`eco/pending`) |
+| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing, drop share), the GDS merge, the readers of DRC windows and of the views, the mask comparison of two GDS, the spare-group ranking and the ECO picture |
+| `eco/` | the release 1.1 ECO: RTL and bench patches, the patch generator (`cone_patch.py`), the ECO script on the 1.0 database (`function.tcl`) and the open list of 1.1 (`eco/pending`); in `eco/2.1/` the release 2.1 ECO: RTL and bench patches, the spare-cell patch (`patch.tcl`), the scripts that rewire, route and join the wires on the 2.0 database, and the open list of 2.1 (`eco/2.1/pending`) |
 | `sic4/` | release 2.0: the patches that take the 1.1 sources to four lanes, to the four-lane cases and to the 2.0 bench checks, the coefficient address proof (`sic4/proof/`), and the open list of 2.0 (`sic4/pending`) |
-| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`), 1.1 (`driftwood_sic_eco.toml`) and 2.0 (`driftwood_sic4.toml`), locked limits and the open list of 1.0 |
+| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`), 1.1 (`driftwood_sic_eco.toml`), 2.0 (`driftwood_sic4.toml`) and 2.1 (`driftwood_sic4_eco.toml`), locked limits and the open list of 1.0 |
 | `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
 | `runs/` | table and records of the runs, and `signoff.csv`, the recorded figures of the last whole sign-off run |
 
@@ -118,27 +124,39 @@ through routing, ECO and fill with the scan shift, layout and route checks
 and the own checks, `signoff run --early` on its placed layout, the
 equivalence of its synthesized netlist to the RTL and of its final netlist
 to the synthesized one, and its GDS. Any 1.x target runs for 2.0 as
-`make sic4-TARGET`, in `build/sic4/`.
+`make sic4-TARGET`, in `build/sic4/`. Last, `make eco21-ci` runs the 2.1
+ECO: the patched copy, `signoff run signoff/driftwood_sic4_eco.toml --only
+lock,design,bench`, the copy's four-state, lane-count and random-start reset
+benches, the ECO stage on the 2.0 layout just built with its route check and
+the floorplan check of the used spares, the equivalence of the patched
+netlist to the patched RTL and of the ECO's final netlist to the patched
+netlist, and the mask comparison of the 2.0 and 2.1 GDS, which fails on a
+change above M4.
 
-`make signoff` builds the 1.0 layout and the GDS from the checkout, runs the
-scan shift simulation on the final netlist, the four-state reset simulation
-and the own checks, then does the same for the ECO (`make
-eco-own-signoff-checks`, which adds the random-start reset runs at seeds 7, 3
-and 11 and at 2 and 6 lanes), and then the whole `signoff run` of both
-configurations, without recording, so that their record checks judge the
-rebuilt layouts against the released figures. It then signs off 2.0 (`make
-sic4-signoff`, also a target of its own): the 2.0 layout, its scan shift,
-four-state run and own checks, the whole `signoff run` of
-`signoff/driftwood_sic4.toml`, and `make ir-share` on its report, which holds
-each supply's drop to the block's 1.5% share. `make signoff RECORD=1` writes
-the figures of 2.0 alone to `runs/signoff.csv`. A whole run takes 30 to 60
-minutes and 10 to 13 GB for each configuration.
+`make signoff` builds the 2.0 layout, its GDS, scan shift, four-state run
+and own checks from the checkout, runs the whole `signoff run` of
+`signoff/driftwood_sic4.toml` without recording, so that its record check
+judges the rebuilt layout against the released figures, and `make
+ir-share` on its report, which holds each supply's drop to the block's 1.5%
+share (`make sic4-signoff`). It then signs off 2.1 (`make eco21-signoff`):
+the ECO stage on that database, the GDS, the 2.1 benches, the scan shift of
+the ECO's final netlist, the own checks with the list of used spares, the
+route check, the mask comparison and the final-netlist equivalence, then the
+whole `signoff run` of `signoff/driftwood_sic4_eco.toml`, `make ir-share`
+and the slack of every path through the used spares with the run's own
+parasitics (`make eco21-spare-paths`). `make signoff RECORD=1` writes the
+figures of 2.1 alone to `runs/signoff.csv`. `make signoff-1x` builds and
+signs off 1.0 and 1.1 in the same way, with the random-start reset runs of
+the 1.1 ECO. A whole run takes 30 to 60 minutes and 10 to 13 GB for each
+configuration.
 
 `make views` writes the hand-off views of 1.0 to `build/views/`, `make
 eco-views` those of 1.1 to `build/eco/views/` (`make eco-views-compare`
-writes both and compares them), and `make sic4-views` those of 2.0 to
+writes both and compares them), `make sic4-views` those of 2.0 to
 `build/sic4/views/` (`make sic4-views-compare` holds its models and netlist
-against those of 1.1): the GDS, the
+against those of 1.1), and `make eco21-views` those of 2.1 to
+`build/eco21/views/` (`make eco21-views-compare` holds them against 2.0's,
+with the abstract equal line for line): the GDS, the
 abstract LEF, Liberty timing models at SS and at FF (each from a session with
 one corner loaded and an SDC without driving cells), the netlist with and
 without supply pins, the SPEF and a standalone SDC.
@@ -169,7 +187,42 @@ written in its commit message.
 
 ## Status
 
-Release 2.0 is signed off (`runs/release-2.0.rst`). Closed for 2.0:
+Release 2.1 is signed off (`runs/release-2.1.rst`). Closed for 2.1:
+
+* INFO reads `[7:4] REVISION` beside `[3:0] LANES`. The bench case `info`
+  expects LANES 4 and REVISION 1: it fails on the 2.0 RTL and passes on the
+  patched RTL, its synthesized netlist and the ECO's final netlist. Every
+  bench that read INFO as the whole lane count now compares the two fields,
+  and the model takes the revision as an argument.
+* The change is metal-only: the `[frozen]` check holds cells, fill, pins,
+  the clock tree and every layer from V4 up to the 2.0 layout, with no cell
+  added, removed, moved or resized and 10 nets rerouted. The mask
+  comparison of the two GDS lists V1, M2, V2, M3, V3 and M4.
+* The ECO's final netlist is proved equal to the patched netlist by the
+  sign-off's equivalence check and by the open-tool check
+  (`make eco21-layout-equiv`), and the patched netlist equal to the patched
+  RTL by the equivalence checker (`make eco21-synth-equiv`).
+* The floorplan check exempts exactly the two used spares, holds their place
+  and master, and still requires all other spares to be tied and open; it
+  fails on the 2.1 DEF with a list that leaves one out.
+* The 2.1 views are built and checked; the abstract equals 2.0's line for
+  line, and the models hold the same arcs (`make eco21-views-compare`,
+  `doc/integration.rst`, section Release 2.1).
+
+Open for 2.1 (`eco/2.1/pending` and otherwise):
+
+* `drc_macro_pins`, `mutant_sfb_beat`, `mutant_coef_pending`: as for 2.0
+  below. 2.1 changes no shape inside a macro, and the same two mutants
+  survive.
+* DRC of 2.1 was judged on the run's 63 windows and the four windows whose
+  shapes differ from 2.0, not on the whole die again; every other window
+  holds the shapes that the 2.0 seeds judged.
+* The sign-off RTL comparison rests 1,939 of 52,563 compare points on
+  random cycles, and the equivalence checker was not tried on the ECO's
+  final netlist, where it gave no answer for 1.x and 2.0.
+* The scan shift simulation models LVT and SLVT cells by their RVT twins.
+
+Release 2.0 is still built and signed off by `make signoff` (`runs/release-2.0.rst`). Closed for 2.0:
 
 * The four-lane layout is routed, filled and streamed with no router
   violation, and its own checks pass: stage spread 9.0 ps at most, `clk`
