@@ -5,6 +5,8 @@ LAYOUT_THREADS = 8
 LAYOUT_SDC = constraints/func.sdc
 FLOW_SETTINGS ?= flow/settings.tcl
 export FLOW_SETTINGS
+# The settings file and those that it sources, whose contents the stages hash.
+FLOW_SETTINGS_FILES ?= $(FLOW_SETTINGS)
 
 # laypnr runs every layout stage, and openroad draws the pictures and runs the layout check,
 # since laypnr has no picture and its databases open only in laypnr.
@@ -13,7 +15,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
 LAYOUT_ENV = NETLIST=$(NETLIST) SDC_FILES="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) \
 	THREADS=$(LAYOUT_THREADS) DESIGN_JSON=design.json
 
-FLOW_COMMON = $(FLOW_SETTINGS) flow/libs.tcl flow/units.tcl tools/layout.mk
+FLOW_COMMON = $(FLOW_SETTINGS_FILES) flow/libs.tcl flow/units.tcl tools/layout.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(LAYOUT_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_INPUTS = $(LAYOUT_DIR)/1_floorplan.sha256 $(LAYOUT_SDC) $(FLOW_COMMON) flow/load.tcl \
 	flow/global_place.tcl

@@ -17,7 +17,7 @@ VIEWS_SS_LIB = $(VIEWS_DIR)/driftwood_sic_ss.lib
 VIEWS_FF_LIB = $(VIEWS_DIR)/driftwood_sic_ff.lib
 VIEWS_ALL = $(filter-out %.txt,$(VIEWS_BLOCK)) $(VIEWS_SS_LIB) $(VIEWS_FF_LIB) $(VIEWS_DIR)/driftwood_sic.gds
 
-VIEWS_COMMON = $(VIEWS_FUNC_SDC) $(FLOW_SETTINGS) flow/views_load.tcl flow/views_check.tcl tools/views.mk
+VIEWS_COMMON = $(VIEWS_FUNC_SDC) $(FLOW_SETTINGS_FILES) flow/views_load.tcl flow/views_check.tcl tools/views.mk
 BLOCK_VIEW_INPUTS = $(VIEWS_DB_STAMP) $(VIEWS_COMMON) flow/views.tcl flow/views_cover.tcl
 MODEL_VIEW_INPUTS = $(VIEWS_DIR)/block.sha256 $(VIEWS_COMMON) flow/views_timing.tcl
 SDC_VIEW_INPUTS = $(VIEWS_DIR)/block.sha256 $(VIEWS_COMMON) flow/views_sdc_check.tcl
