@@ -121,6 +121,26 @@ eco21-bench: eco21-src
 clean::
 	rm -rf $(ECO21_DIR)
 
+# RELEASE 2.1 WHILE STREAMING
+# The power and drop of the 2.1 layout in the streaming window of the workload run, and the power
+# by unit and class in that window and over the whole run (of the last 2.1 sign-off run).
+ECO21_STREAM_DIR = $(ECO21_DIR)/signoff-stream
+ECO21_SIGNOFF_DIR ?= $(BUILD)/signoff/driftwood_sic4_eco
+
+.PHONY: eco21-stream eco21-power-tables
+
+eco21-stream: eco21-gds eco21-final-netlist
+	signoff run signoff/driftwood_sic4_eco_stream.toml --only power,ir --out $(ECO21_STREAM_DIR)
+	$(MAKE) --no-print-directory eco21-power-tables
+
+eco21-power-tables:
+	python3 scripts/power_table.py $(ECO21_STREAM_DIR) $(ECO21_LAYOUT_DIR)/final.v signoff/driftwood_sic4.limits.toml \
+		$(ECO21_DIR)/power_window.txt --title "Release 2.1, streaming window"
+	if [ -f $(ECO21_SIGNOFF_DIR)/report.json ]; then \
+		python3 scripts/power_table.py $(ECO21_SIGNOFF_DIR) $(ECO21_LAYOUT_DIR)/final.v \
+			signoff/driftwood_sic4.limits.toml $(ECO21_DIR)/power_whole.txt --title "Release 2.1, whole workload run"; \
+	fi
+
 include $(wildcard tools/*.mk)
 
 # SIGN-OFF
