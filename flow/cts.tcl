@@ -5,7 +5,37 @@ set stage cts
 # MACRO CLOCK PINS
 # The macros belong on the register tree, not on a branch of their own ahead of their registers.
 # Their clock pins come off before the tree is built and get their own buffers in it afterwards.
+# A pin that a clock gate of its own drives (the per-access gate of an SRAM wrapper) keeps its net,
+# and the gate's clock pin comes off instead: the gate then takes the place of the pin's buffer.
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc clock_net_registers {net} {
+  set register_pins {}
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {[$sink isInputSignal] && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+      lappend register_pins $sink
+    }
+  }
+  return $register_pins
+}
+
+proc pin_clock_gate {net pin} {
+  set gate "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_clock_gate [$iterm getInst]]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && $iterm ne $pin} {
+      return "NULL"
+    }
+  }
+  return $gate
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -15,20 +45,27 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
       continue
     }
-    set register_pins {}
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-        lappend register_pins $sink
-      }
+    set register_pins [clock_net_registers $net]
+    if {[llength $register_pins] > 0} {
+      lappend macro_clocks [list $iterm $register_pins]
+      $iterm disconnect
+      continue
     }
+    set gate [pin_clock_gate $net $iterm]
+    if {$gate eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no register and no gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set register_pins [clock_net_registers [$gate_clock getNet]]
     if {[llength $register_pins] == 0} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no register"
+      error "[$gate getName], the gate of [$inst getName]/[[$iterm getMTerm] getName], shares its clock net with no register"
     }
-    lappend macro_clocks [list $iterm $register_pins]
-    $iterm disconnect
+    lappend macro_gates [list $iterm $gate $register_pins]
+    $gate_clock disconnect
   }
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock gates taken off the tree: [llength $macro_gates]"
 
 # CLOCK GATES
 # Each clock gate is moved to the centre of the box around its registers, so that the free tree is
@@ -96,9 +133,7 @@ set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry macro_pin register_pins
+proc nearest_leaf_buffer {macro_pin register_pins} {
   lassign [box_center [$macro_pin getBBox]] pin_x pin_y
   set leaf_buffer "NULL"
   set nearest_distance 1e18
@@ -118,6 +153,12 @@ foreach entry $macro_clocks {
   if {$leaf_buffer eq "NULL"} {
     error "no leaf buffer clocks the registers of [[$macro_pin getInst] getName]"
   }
+  return [list $leaf_buffer $nearest_distance]
+}
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry macro_pin register_pins
+  lassign [nearest_leaf_buffer $macro_pin $register_pins] leaf_buffer nearest_distance
   set parent [[$leaf_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
@@ -131,6 +172,47 @@ foreach entry $macro_clocks {
     [[$macro_pin getMTerm] getName] [$buffer getName] [$parent getName] [$leaf_buffer getName] \
     [expr {$nearest_distance / 1000.0}]]
   incr index
+}
+
+# A per-access gate takes the buffer's place: it joins the tree where the leaf buffers do, beside
+# the leaf buffer nearest its pin, and is sized to drive the wire to the pin alone. The LVT ICGx8DC
+# into the pin's 25 fF and a few um of wire is within 3 to 7 ps of the buffer's delay at SS, where
+# the ICGx1 of the netlist gives about 200 ps of slew and the RVT ICGx8DC put the macros 30 ps
+# behind their registers.
+#
+# The gates' clock pins (6 fF each) would slow the leaf buffers' parent net after the tree has
+# been balanced: with them on it, lane 1's leaves spread by 20 ps and clk skew reached 36 ps at SS.
+# Each such parent net therefore gets a sibling of its own driver, beside it and on the same input,
+# and the gates hang on the sibling's net, one level above the pins as the leaf buffers are.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_feeds [dict create]
+foreach entry $macro_gates {
+  lassign $entry macro_pin gate register_pins
+  lassign [nearest_leaf_buffer $macro_pin $register_pins] leaf_buffer nearest_distance
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set parent_driver [[$parent getFirstOutput] getInst]
+  if {![string match BUF* [[$parent_driver getMaster] getName]]} {
+    error "[$parent getName], the parent of [$leaf_buffer getName], is driven by [$parent_driver getName], no buffer"
+  }
+  if {![dict exists $gate_feeds [$parent getName]]} {
+    set sibling [odb::dbInst_create $block [$parent_driver getMaster] clkbuf_macro_gate_[dict size $gate_feeds]]
+    set feed [odb::dbNet_create $block clknet_macro_gate_[dict size $gate_feeds]]
+    $feed setSigType CLOCK
+    [$sibling findITerm A] connect [[$parent_driver findITerm A] getNet]
+    [$sibling findITerm Y] connect $feed
+    $sibling setLocation {*}[$parent_driver getLocation]
+    $sibling setPlacementStatus PLACED
+    puts "[$sibling getName] ([[$sibling getMaster] getName]) beside [$parent_driver getName], the driver of [$parent getName]"
+    dict set gate_feeds [$parent getName] $feed
+  }
+  set parent [dict get $gate_feeds [$parent getName]]
+  $gate swapMaster $macro_gate_master
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation {*}[$leaf_buffer getLocation]
+  $gate setPlacementStatus PLACED
+  puts [format "%s/%s on %s from %s, beside %s, %.1f um from the pin" [[$macro_pin getInst] getName] \
+    [[$macro_pin getMTerm] getName] [$gate getName] [$parent getName] [$leaf_buffer getName] \
+    [expr {$nearest_distance / 1000.0}]]
 }
 detailed_placement
 
