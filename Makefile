@@ -141,6 +141,138 @@ eco21-power-tables:
 			signoff/driftwood_sic4.limits.toml $(ECO21_DIR)/power_whole.txt --title "Release 2.1, whole workload run"; \
 	fi
 
+# RELEASE 2.2
+# A new layout of the 2.1 function that draws less power while the block streams: each SRAM macro's
+# clock runs only in the cycles that clock an access into it, and INFO's REVISION is 2. The patches
+# in power/2.2/ apply to a copy of the 2.1 sources, so the 1.x, 2.0 and 2.1 sources stay as they
+# are. The outline, the pins and the constraints are those of 2.0, and the flow reads
+# flow/settings_sic22.tcl, which changes the power grid's settings of 2.0.
+R22_DIR = $(BUILD)/r22
+R22_SRC = $(R22_DIR)/src
+R22_PATCHES = $(sort $(wildcard power/2.2/*.patch))
+R22_SRC_STAMP = $(R22_SRC).sha256
+R22_RTL_FILES = $(addprefix $(R22_SRC)/,$(RTL_FILES))
+R22_CONFIG = signoff/driftwood_sic4_22.toml
+R22_MAKE = $(MAKE) --no-print-directory BUILD=$(R22_DIR) RTL_FILES="$(R22_RTL_FILES)" \
+	LANES=4 FLOW_SETTINGS=flow/settings_sic22.tcl FLOW_SETTINGS_FILES="flow/settings_sic22.tcl flow/settings_sic4.tcl" \
+	SIGNOFF_CONFIG=$(R22_CONFIG) CHECK_PENDING=power/2.2/pending \
+	FOURSTATE_BENCH=$(R22_SRC)/tests/fourstate/fourstate_tb.sv LANES_BENCH=$(R22_SRC)/tests/lanes/lanes_tb.sv
+
+.PHONY: r22-src
+
+r22-src: $(R22_SRC_STAMP)
+
+$(R22_SRC_STAMP): $(ECO21_SRC_STAMP) FORCE
+	@mkdir -p $(R22_DIR)
+	@sha256sum $(ECO21_SRC_STAMP) $(R22_PATCHES) scripts/eco_design.py > $@.new
+	@echo "$(ECO21_PLUSARGS)" >> $@.new
+	@if cmp -s $@.new $@ && [ -f $(R22_SRC)/design.json ]; then rm $@.new; else \
+		rm -rf $(R22_SRC) && mkdir -p $(R22_SRC) && \
+		cp -r $(ECO21_SRC)/rtl $(ECO21_SRC)/tb $(ECO21_SRC)/tests $(R22_SRC)/ && \
+		for patch in $(R22_PATCHES); do \
+			patch -p1 -s -d $(R22_SRC) < $$patch || { echo "r22: $$patch does not apply"; rm -rf $(R22_SRC) $@.new; exit 1; }; \
+		done && \
+		python3 scripts/eco_design.py design.json $(R22_SRC) tests/cases4 $(ECO21_PLUSARGS) > $(R22_SRC)/design.json && \
+		mv $@.new $@ && echo "r22: sources in $(R22_SRC) (2.1 sources + $(words $(R22_PATCHES)) patches)"; \
+	fi
+
+clean::
+	rm -rf $(R22_DIR)
+
+# The 2.2 copy's own benches: four-state, the lane counts, the random-start reset at four lanes,
+# and the INFO case on the 2.1 RTL, which must fail.
+.PHONY: r22-sims r22-bench r22-own-signoff-checks r22-signoff r22-insertion r22-power-tables r22-ci
+
+r22-sims: r22-src
+	$(R22_MAKE) fourstate
+	$(R22_MAKE) lanes
+	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random ECO_RESET_RTL=2.2 RESET_SEED=$$seed LANES=4 || exit 1; done
+	$(MAKE) --no-print-directory r22-info-open
+
+r22-bench: r22-src
+	signoff run $(R22_CONFIG) --only lock,design,bench --out $(R22_DIR)/signoff-bench
+
+# The chip's clock tree was balanced to the insertion delay of 2.0, which 2.1 keeps: the mean clk
+# arrival at the registers at SS, 294.2 ps in the 2.0 and 2.1 sign-off runs (runs/release-2.1.rst).
+R22_INSERTION_REFERENCE_PS = 294.2
+R22_INSERTION_TOLERANCE_PS = 25
+R22_REPORT = $(BUILD)/signoff/driftwood_sic4_22/report.json
+
+r22-insertion:
+	python3 scripts/check_insertion.py $(R22_REPORT) $(R22_INSERTION_REFERENCE_PS) $(R22_INSERTION_TOLERANCE_PS)
+
+# Power by unit and class of the 2.2 sign-off run (the streaming window) and, when it has been run,
+# of the whole-run configuration (make r22-power-whole).
+R22_WHOLE_DIR = $(R22_DIR)/signoff-whole
+
+.PHONY: r22-power-whole
+
+r22-power-tables:
+	python3 scripts/power_table.py $(BUILD)/signoff/driftwood_sic4_22 $(R22_DIR)/layout/final.v \
+		signoff/driftwood_sic4.limits.toml $(R22_DIR)/power_window.txt --title "Release 2.2, streaming window"
+	if [ -f $(R22_WHOLE_DIR)/report.json ]; then \
+		python3 scripts/power_table.py $(R22_WHOLE_DIR) $(R22_DIR)/layout/final.v \
+			signoff/driftwood_sic4.limits.toml $(R22_DIR)/power_whole.txt --title "Release 2.2, whole workload run"; \
+	fi
+
+r22-power-whole: r22-gds
+	signoff run signoff/driftwood_sic4_22_whole.toml --only power,ir --out $(R22_WHOLE_DIR)
+
+# 2.2's own checks on its layout: GDS, scan shift, the benches, the clock tree, SLVT share, clones,
+# floorplan, routing and the equivalence of the final netlist to the synthesized one.
+r22-own-signoff-checks: r22-src
+	$(R22_MAKE) own-signoff-checks
+	$(MAKE) --no-print-directory r22-sims
+	$(R22_MAKE) route-check
+	$(R22_MAKE) layout-equiv
+
+r22-signoff: r22-own-signoff-checks
+	status=0; \
+	signoff run $(R22_CONFIG) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory ir-share IR_REPORT=$(R22_REPORT) CHECK_PENDING=power/2.2/pending || status=1; \
+	$(MAKE) --no-print-directory r22-insertion || status=1; \
+	$(MAKE) --no-print-directory r22-power-tables || status=1; \
+	exit $$status
+
+# Release 2.2 in CI: its sources, bench and benches, the layout through routing and fill with the
+# layout checks, the early sign-off on its placement, and the equivalence of its netlists.
+r22-ci: r22-src
+	$(MAKE) --no-print-directory r22-bench
+	$(MAKE) --no-print-directory r22-sims
+	$(R22_MAKE) synth
+	$(R22_MAKE) place
+	$(R22_MAKE) scan-shift
+	$(R22_MAKE) layout-check
+	$(R22_MAKE) early
+	$(R22_MAKE) route
+	$(R22_MAKE) eco
+	$(R22_MAKE) route-check
+	$(R22_MAKE) fill
+	$(R22_MAKE) own-checks
+	$(R22_MAKE) synth-equiv
+	$(R22_MAKE) layout-equiv
+	$(R22_MAKE) gds
+
+# VIEWS OF RELEASE 2.2
+# The outline and pins are those of 2.0 and 2.1, so the abstract must equal 2.1's line for line and
+# the constraints must be the same; the timing models must hold the same arcs, and the comparison
+# lists the port groups and arcs that moved.
+.PHONY: r22-views r22-views-compare
+
+r22-views: r22-src
+	$(R22_MAKE) gds
+	$(R22_MAKE) views
+
+r22-views-compare: r22-views
+	$(MAKE) --no-print-directory eco21-views
+	python3 scripts/view_compare.py $(ECO21_DIR)/views $(R22_DIR)/views
+	cmp $(ECO21_DIR)/views/driftwood_sic.lef $(R22_DIR)/views/driftwood_sic.lef \
+		&& echo "views compare: the 2.2 abstract equals 2.1's line for line"
+
+# Any 1.x target runs for 2.2 as r22-TARGET (r22-synth, r22-place, r22-cts, r22-own-checks).
+r22-%: r22-src
+	$(R22_MAKE) $*
+
 include $(wildcard tools/*.mk)
 
 # SIGN-OFF
@@ -169,12 +301,14 @@ eco-own-signoff-checks: eco-gds eco-reset-runs
 	$(MAKE) fourstate RTL_FILES="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
 	$(MAKE) own-checks LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_PENDING=eco/pending
 
-# make signoff builds and judges 2.0 and 2.1 in turn. 2.0 runs without recording, so that its
-# record check judges the rebuilt layout against the released figures; RECORD=1 records 2.1 alone.
-# signoff-1x builds and judges 1.0 and 1.1 in the same way.
-.PHONY: signoff-1x sic4-signoff eco21-signoff eco21-own-signoff-checks
+# make signoff builds and judges release 2.2; RECORD=1 records its figures. signoff-2x builds and
+# judges 2.0 and 2.1 in turn, without recording, so that their record checks judge the rebuilt
+# layouts against the released figures, and signoff-1x does the same for 1.0 and 1.1.
+.PHONY: signoff-1x signoff-2x sic4-signoff eco21-signoff eco21-own-signoff-checks
 
-signoff: sic4-signoff eco21-signoff
+signoff: r22-signoff
+
+signoff-2x: sic4-signoff eco21-signoff
 
 signoff-1x: own-signoff-checks eco-own-signoff-checks
 	status=0; \
@@ -388,6 +522,7 @@ ci:
 	$(MAKE) eco-ci
 	$(MAKE) sic4-ci
 	$(MAKE) eco21-ci
+	$(MAKE) r22-ci
 
 # The ECO of release 1.1: patched sources, reset runs, its bench, the ECO stage on the layout just
 # built, and the equivalence of the patched netlist to the patched RTL and to the ECO's layout.
