@@ -291,3 +291,52 @@ that covers it.
        and holds each used spare's place and master.
      - the floorplan check on the 2.1 DEF, seen failing with a list that
        leaves out a used spare (``runs/release-2.1.rst``)
+   * - D22-1
+     - Release 2.2 judged its power on the whole workload run, which streams
+       for 18% of its time (8.0 of 46.4 us), so the goal would have been met
+       by savings in IDLE while the eight blocks of the radio unit stream.
+     - serious
+     - The power check takes the streaming window (first cleaned beat out to
+       the last accepted transmit beat), 2.1 is measured in the same window,
+       and the 2.2 goal holds ``power_mw`` on it to 75% of 2.1's.
+     - ``signoff/driftwood_sic4_eco_stream.toml`` on 2.1 and the
+       ``power_mw`` goal of ``signoff/driftwood_sic4_22.toml``
+       (``runs/release-2.2.rst``)
+   * - D22-2
+     - A per-access gate drives its macro pin alone, so the tree stage, which
+       takes each macro pin off a net shared with registers, stops on it, and
+       an ICGx1 into the pin's 25 fF gives about 200 ps of slew.
+     - serious
+     - The tree stage takes the gate's clock pin off instead, puts the gate
+       where the pin's buffer stood, sized to ICGx8DC, and hangs it on a
+       sibling of the leaf buffers' parent driver.
+     - the tree trial on the first netlist with the gates, clock slew at
+       every tree pin and clk skew in the own checks and the sign-off run
+       (``runs/release-2.2.rst``)
+   * - D22-3
+     - Enable registers that load only with an access never fall after the
+       last one, so the macro's gate would stay open, or the macro would see
+       a stale enable at the next open edge.
+     - serious
+     - ``ce_q``, ``we_q``, ``ren_q`` and ``wen_q`` load in every cycle; only
+       the address, data and mask registers load with the access.
+     - the locked bench on the 2.2 RTL and gatesim on the synthesized and
+       final netlists (``runs/release-2.2.rst``)
+   * - D22-4
+     - A gate on the wrappers' read data registers saves almost nothing,
+       since the macro outputs change only on a read, and delays the launch
+       of the synthesis ring read into the MAC, a near-critical path.
+     - moderate
+     - The read data registers keep loading in every cycle.
+     - the setup slack of the ring read paths in the sign-off run
+       (``runs/release-2.2.rst``)
+   * - D22-5
+     - 2.2 was called a drop-in for 2.1 with no check that the chip can take
+       it as it took 2.1.
+     - serious
+     - The 2.2 abstract must equal 2.0's line for line, the port arcs of the
+       timing models are compared with 2.1's, and the clk insertion delay at
+       SS must stay within 25 ps of 2.1's, to which the chip's tree was
+       balanced.
+     - ``make r22-views-compare`` and ``make r22-insertion``, seen failing
+       with a reference 30 ps off (``runs/release-2.2.rst``)

@@ -227,8 +227,9 @@ Lane registers and windows of lanes at or above ``LANES`` are unmapped.
 Reset values are 0, except STATUS, which reads idle and init_done once the
 reset clear sweep has ended. Coefficient words 48 to 63 of a window read 0.
 STATUS bits 2 to 6 are sticky and are cleared by writing 1 to them.
-INFO.REVISION reads 0 on releases 1.0, 1.1 and 2.0 and 1 on release 2.1.
-Each later metal revision of the four-lane layout counts it up by one.
+INFO.REVISION reads 0 on releases 1.0, 1.1 and 2.0, 1 on release 2.1 and 2
+on release 2.2. Each later revision of the four-lane block counts it up by
+one.
 The product indices ``c_j = (a_j + b_j - k) mod 16`` are derived.
 
 Run and stop

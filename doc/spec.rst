@@ -917,8 +917,8 @@ Release 2.1
 Release 2.1 is the 2.0 layout with one metal-only change. INFO (0x004) gains
 ``[7:4] REVISION`` beside ``[3:0] LANES``, so that the radio unit's software can
 tell the 2.0 layout from a later metal revision of it. REVISION reads 0 on
-2.0 (and on 1.x) and 1 on 2.1, and each later metal revision of the four-lane
-layout counts it up by one. Function, ports, timing targets and every other
+2.0 (and on 1.x), 1 on 2.1 and 2 on 2.2, and each later revision of the
+four-lane block counts it up by one. Function, ports, timing targets and every other
 register are those of 2.0.
 
 The change is made as it would be on wafers held before metal. The RTL
@@ -958,3 +958,229 @@ from its nearest via; the two tie nets of the group, which lose six loads,
 are routed again. ``reports/spares_used.txt`` of the ECO stage lists the used
 spares, and the floorplan check exempts exactly those from the tie and
 open-output rules while it holds their place and master.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the 2.1 function that draws less power while
+the block streams. The radio unit carries eight of these blocks, and each
+streams without a break while the unit transmits, so the figure that matters
+is the power while streaming. Function, ports, pins, outline, constraints and
+timing targets are those of 2.1, and INFO reads ``REVISION`` 2. At the ports
+2.2 is cycle for cycle the 2.1 design, INFO aside. The RTL changes are
+patches in ``power/2.2/`` on a copy of the 2.1 sources, so the 1.x, 2.0 and
+2.1 sources, netlists and layouts stay as released.
+
+Streaming window
+~~~~~~~~~~~~~~~~
+
+The workload run spends 8.0 us of its 46.4 us streaming. The rest goes to
+register setup and coefficient read-back with the unit gates closed, so its
+average understates the streaming power about threefold. The window runs from
+the first cleaned beat out to the last transmit beat that the block accepts.
+Its bounds were read once from the locked bench's ``+test=workload`` run on
+the 2.1 RTL, with a probe top that instantiates the bench unchanged and
+notes the time of each rising ``clk`` edge that takes a beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Edge
+     - Time
+   * - start
+     - first edge with ``rxout_tvalid`` high
+     - 18,088.701 ns
+   * - end
+     - last edge with ``txref_tvalid`` high while the sequencer's ``accept``
+       is high
+     - 26,118.255 ns
+
+The window holds 11,844 cycles, 1,024 beats in and 1,024 out. The bench keeps
+``txref_tvalid`` high after the run stops, which the block ignores, so the
+end is the last accepted beat and not the last driven one. 2.1 and 2.2 are
+cycle-identical at the ports, so one window serves both. The power check
+takes it as ``[power] from_ns`` and ``to_ns`` and still annotates every pin.
+
+Power of 2.1
+~~~~~~~~~~~~
+
+``signoff/driftwood_sic4_eco_stream.toml`` is the 2.1 configuration with that
+window, run with ``--only power,ir`` on the rebuilt 2.1 layout.
+``scripts/power_table.py`` splits its ``power/instances.tsv`` by unit and by
+class. Cells that synthesis named by number are given the unit of their
+loads. A macro's clock-pin power is the pin's transitions in the run times
+its Liberty energy of 1.345 pJ a transition, and its fixed power is the
+``[power.macro_mw]`` of the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Window (mW)
+     - Whole run (mW)
+   * - SRAM clock pins
+     - 71.42
+     - 14.81
+   * - SRAM fixed
+     - 12.60
+     - 12.60
+   * - SRAM data pins
+     - 0.20
+     - 0.04
+   * - SRAM leakage
+     - 1.80
+     - 1.80
+   * - clock buffers and gates
+     - 13.95
+     - 5.79
+   * - registers (internal)
+     - 33.16
+     - 12.93
+   * - data logic
+     - 17.06
+     - 4.41
+   * - cell leakage
+     - 0.09
+     - 0.11
+   * - total
+     - 150.28
+     - 52.49
+
+While streaming, all 18 SRAM clock pins run in every cycle and draw 47.5% of
+the block's power, yet the schedule accesses each macro in far fewer cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock
+     - Pins
+     - Cycles with an access in the window
+   * - filterbank rings
+     - 3
+     - 75.0%
+   * - filterbank taps
+     - 3
+     - 66.7%
+   * - lane histories
+     - 4
+     - 31.4%
+   * - lane register files, read
+     - 4
+     - 25.0%
+   * - lane register files, write
+     - 4
+     - 24.9%
+
+The static drop of 2.1 at its streaming power is 2.18% on VDD and 1.82% on
+VSS, above the block's 1.5% share (Power grid). The 2.0 grid was sized at the
+whole-run power, so this is a finding against 2.0 and 2.1, listed in their
+open lists.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimated saving, window
+     - Estimated saving, whole run
+   * - Per-access SRAM clocks: each wrapper's macro clock is gated to the
+       cycles that clock an access into the macro
+     - 41.6 mW (the access shares above), less the new gates
+     - 9.3 mW (the access shares of the whole run)
+   * - Basis generator and reciprocal gated at IDLE
+     - none, both run while streaming
+     - 6.2 mW (80% of their 7.7 mW)
+   * - Register banks on gates of their own
+     - not made
+     - not made
+   * - Recovery stage after routing
+     - not made
+     - not made
+
+Each wrapper gets its own ``clock_gate`` under its unit's gate, with test
+enable on ``scan_en``. It is open in the cycles whose closing edge clocks an
+access into the macro, those in which the registered chip enable (``ce_q``,
+or the register file's ``ren_q`` and ``wen_q``) is high. The enable registers
+keep loading in every cycle, so that they fall after the last access. The
+address registers load only with an access and the data and mask registers
+only with a write, since the macro takes them at no other edge. The macro's
+outputs change only on an access edge, so the read data registers keep
+loading in every cycle and see what they saw with the clock running. A gate
+there would save almost nothing and would delay the launch of the synthesis
+ring read into the MAC, one of the near-critical paths.
+
+The basis generator and the reciprocal unit ran on the free clock. Each now
+has a gate, open while the block is not idle and during compute reset. In
+IDLE the basis valid bits are zero and its vector is rewritten before it is
+read again, and no lane sends a reciprocal request, because a step ends in
+DRAIN or is cut by the clear sweep. The gate therefore rests on three rules
+of the sequencer: lane words are written only while idle, DRAIN lasts four
+frames, and the sweep cuts any step. A change to any of them must revisit it.
+
+The register-bank gates and a recovery stage were not made, because the
+per-access clocks reach the goal and the banks' clock pins would save a few
+mW at most for the timing risk of a gate in near-critical launches.
+
+Macro clock branch
+~~~~~~~~~~~~~~~~~~
+
+A per-access gate drives its macro pin alone, so the tree stage takes the
+gate's clock pin off the tree before the tree is built, in place of the
+macro pin. Afterwards the gate takes the place that the pin's own buffer had
+in 2.0: beside the leaf buffer nearest the pin among those that clock the
+wrapper's registers, one level above the pin, sized to ICGx8DC (LVT) to drive
+the pin's 25 fF and a few um of wire. The gates hang on a sibling of the leaf
+buffers' parent driver rather than on the parent net itself, so that their
+6 fF pins do not slow a net that the tree has already balanced.
+
+Power grid
+~~~~~~~~~~
+
+At 2.2's streaming power the 2.0 grid still gave 1.58% on ``VDD`` in the
+first 2.2 layout, at the synthesis filterbank's taps macro on the south edge
+and in the rows east of lane 1's register file. The grid was solved again
+with one group of layers at a time made ideal (``make ir-estimate`` with
+``IDEAL``), at the instance power of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ideal layers
+     - Taps macro (mV)
+     - Rows beside lane 1's register file (mV)
+   * - none
+     - 11.07
+     - 11.09
+   * - M1 to M4 and their vias
+     - 9.61
+     - 5.39
+   * - M5
+     - 8.86
+     - 6.50
+   * - M6
+     - 2.72
+     - 8.90
+   * - V6
+     - 10.80
+     - 10.98
+   * - M7 to M9 and V7, V8
+     - 5.85
+     - 9.11
+
+At the edge SRAMs the M6 straps carry most of the drop to the stacks, so
+the 2.2 grid takes the next width of the M6 width table, 0.416 um in place
+of 0.288 um, on every M6 strap. Beside the register files the rails carry
+most of it. There the core M5 strap 0.53 um east of lane 1's register file
+fell inside the 0.5 um halo of the macro grid and stopped short of the
+macro, so the macro grid's halo is narrowed to 0.3 um. M8, M9, the pins and
+the via rules are those of 2.0 (``flow/settings_sic22.tcl``).
+
+Goal
+~~~~
+
+The 2.2 configuration sets the window in ``[power]`` and holds ``power_mw``
+to at most 112.71 mW, 75% of the 150.28 mW that the window gave on 2.1. The
+drop is judged at the streaming power against the same 1.5% share.
