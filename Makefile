@@ -154,7 +154,7 @@ R22_SRC_STAMP = $(R22_SRC).sha256
 R22_RTL_FILES = $(addprefix $(R22_SRC)/,$(RTL_FILES))
 R22_CONFIG = signoff/driftwood_sic4_22.toml
 R22_MAKE = $(MAKE) --no-print-directory BUILD=$(R22_DIR) RTL_FILES="$(R22_RTL_FILES)" \
-	LANES=4 FLOW_SETTINGS=flow/settings_sic22.tcl FLOW_SETTINGS_FILES="flow/settings_sic22.tcl flow/settings_sic4.tcl" \
+	LANES=4 FLOW_SETTINGS=flow/settings_sic22.tcl FLOW_SETTINGS_FILES="flow/settings_sic22.tcl flow/settings_sic4.tcl flow/pins_2.0.tcl" \
 	SIGNOFF_CONFIG=$(R22_CONFIG) CHECK_PENDING=power/2.2/pending \
 	FOURSTATE_BENCH=$(R22_SRC)/tests/fourstate/fourstate_tb.sv LANES_BENCH=$(R22_SRC)/tests/lanes/lanes_tb.sv
 
@@ -234,9 +234,11 @@ r22-signoff: r22-own-signoff-checks
 	$(MAKE) --no-print-directory r22-power-tables || status=1; \
 	exit $$status
 
-# Release 2.2 in CI: its sources, bench and benches, the layout through routing and fill with the
-# layout checks, the early sign-off on its placement, and the equivalence of its netlists.
+# Release 2.2 in CI: its pin plan against the 2.0 layout, its sources, bench and benches, the layout
+# through routing and fill with the layout checks, the early sign-off on its placement, and the
+# equivalence of its netlists.
 r22-ci: r22-src
+	$(MAKE) --no-print-directory r22-pin-plan-check
 	$(MAKE) --no-print-directory r22-bench
 	$(MAKE) --no-print-directory r22-sims
 	$(R22_MAKE) synth
@@ -253,6 +255,17 @@ r22-ci: r22-src
 	$(R22_MAKE) layout-equiv
 	$(R22_MAKE) gds
 
+# PIN PLAN OF RELEASE 2.2
+# flow/pins_2.0.tcl is written from the 2.0 final DEF (scripts/pin_plan.py). This writes it again from
+# the 2.0 layout as built here, and fails where the two differ.
+.PHONY: r22-pin-plan-check
+
+r22-pin-plan-check: sic4-src
+	$(SIC4_MAKE) fill
+	@mkdir -p $(R22_DIR)
+	python3 scripts/pin_plan.py $(SIC4_DIR)/layout/final.def $(R22_DIR)/pins_2.0.tcl
+	diff flow/pins_2.0.tcl $(R22_DIR)/pins_2.0.tcl && echo "pin plan: flow/pins_2.0.tcl equals the 2.0 layout's pins"
+
 # VIEWS OF RELEASE 2.2
 # The outline and pins are those of 2.0 and 2.1, so the abstract must equal 2.1's line for line and
 # the constraints must be the same; the timing models must hold the same arcs, and the comparison
@@ -265,7 +278,7 @@ r22-views: r22-src
 
 r22-views-compare: r22-views
 	$(MAKE) --no-print-directory eco21-views
-	python3 scripts/view_compare.py $(ECO21_DIR)/views $(R22_DIR)/views
+	python3 scripts/view_compare.py --new-layout $(ECO21_DIR)/views $(R22_DIR)/views
 	cmp $(ECO21_DIR)/views/driftwood_sic.lef $(R22_DIR)/views/driftwood_sic.lef \
 		&& echo "views compare: the 2.2 abstract equals 2.1's line for line"
 

@@ -221,6 +221,34 @@ set_io_pin_constraint -pin_names [port_names $south_rx_pins] -region [format "bo
 set_io_pin_constraint -pin_names [port_names $south_tx_pins] -region [format "bottom:%.2f-%.2f" [expr {$band_mid + 6.0}] [expr {$band_x1 - 10.0}]]
 place_pins -hor_layers $west_pin_layers -ver_layers $edge_pin_layers -corner_avoidance 2.0 -min_distance $pin_spacing
 
+# A layout that keeps an earlier release's pins puts each signal pin where that release has it, since
+# the pin placer follows the netlist and moves them when the logic changes.
+if {[info exists pin_plan]} {
+  source $flow_dir/$pin_plan
+  set tech [ord::get_db_tech]
+  set planned {}
+  foreach entry $pin_places {
+    lassign $entry name layer_name x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin plan $pin_plan: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus PLACED
+    lappend planned $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $planned [$bterm getName]] < 0} {
+      error "pin plan $pin_plan: port [$bterm getName] has no place"
+    }
+  }
+  puts "pin plan: [llength $planned] pins placed from $pin_plan"
+}
+
 # TAPS
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -9,3 +9,7 @@ source [file dirname [file normalize [info script]]]/settings_sic4.tcl
 # narrowed to 0.3 um, which keeps every core strap that does not touch a macro.
 set m6_width 0.416
 set macro_grid_halo 0.3
+
+# PINS (2.2)
+# The pins stay where 2.0 and 2.1 have them (flow/pins_2.0.tcl, written from the 2.0 final DEF).
+set pin_plan pins_2.0.tcl

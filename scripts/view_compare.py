@@ -1,11 +1,15 @@
 import re
 import sys
 
-# With --models, two layouts of other outlines are compared by their timing models and netlists alone
+# With --models, two layouts of other outlines are compared by their timing models and netlists alone.
+# With --new-layout, two layouts of one outline and one pin plan but their own cells are compared: the
+# constraints may name another register's clock pin as each port's reference pin, and must agree in all
+# else.
 models_only = "--models" in sys.argv[1:]
-folders = [argument for argument in sys.argv[1:] if argument != "--models"]
+new_layout = "--new-layout" in sys.argv[1:]
+folders = [argument for argument in sys.argv[1:] if argument not in ("--models", "--new-layout")]
 if len(folders) != 2:
-    sys.exit("usage: python3 scripts/view_compare.py [--models] OLD_VIEWS NEW_VIEWS")
+    sys.exit("usage: python3 scripts/view_compare.py [--models | --new-layout] OLD_VIEWS NEW_VIEWS")
 old_dir, new_dir = folders
 failures = 0
 
@@ -78,8 +82,18 @@ else:
     print(f"note: lef obstructions: {', '.join(changed_layers) if changed_layers else 'equal'}")
 
     # CONSTRAINTS
-    if read(f"{old_dir}/driftwood_sic.sdc") != read(f"{new_dir}/driftwood_sic.sdc"):
+    old_sdc = read(f"{old_dir}/driftwood_sic.sdc")
+    new_sdc = read(f"{new_dir}/driftwood_sic.sdc")
+    if new_layout:
+        reference = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+        old_count, new_count = len(reference.findall(old_sdc)), len(reference.findall(new_sdc))
+        old_sdc, new_sdc = reference.sub("-reference_pin REGISTER", old_sdc), reference.sub("-reference_pin REGISTER", new_sdc)
+        if old_count != new_count:
+            fail(f"sdc: {old_count} reference pins against {new_count}")
+    if old_sdc != new_sdc:
         fail("sdc: the written constraints differ")
+    elif new_layout:
+        print("ok:   sdc: equal but for the register named as each port's reference pin")
     else:
         print("ok:   sdc: equal")
 
