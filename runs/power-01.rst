@@ -154,7 +154,8 @@ Its own clock check gave 33.5 ps of clk skew at SS (17.2 ps at FF): the
 basis generator's branch, on its own gate since 2.2, spreads 18 ps after
 routing, while the tree builder's estimate is 12.1 ps. A limit of 20 ps in
 place of 30 ps for the builder gave the same tree, byte for byte, so it was
-not kept, and the skew stands open (``power/2.2/pending``).
+not kept. The layout with the 2.0 pins (``runs/release-2.2.rst``) has its own
+tree, with 18.9 ps of skew at SS.
 
 The 2.0 layout was built again with the changed tree stage: its final DEF
 is byte-identical to the release's (sha256 1e6804f3...).
