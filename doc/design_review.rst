@@ -334,9 +334,12 @@ that covers it.
      - 2.2 was called a drop-in for 2.1 with no check that the chip can take
        it as it took 2.1.
      - serious
-     - The 2.2 abstract must equal 2.0's line for line, the port arcs of the
-       timing models are compared with 2.1's, and the clk insertion delay at
-       SS must stay within 25 ps of 2.1's, to which the chip's tree was
-       balanced.
-     - ``make r22-views-compare`` and ``make r22-insertion``, seen failing
+     - The floorplan places every signal pin from a plan written from the
+       2.0 final DEF, the 2.2 abstract must equal 2.1's line for line, the
+       port arcs of the timing models are compared with 2.1's, and the clk
+       insertion delay at SS must stay within 25 ps of 2.1's, to which the
+       chip's tree was balanced.
+     - ``make r22-views-compare``, which failed on the first release
+       attempt with 159 pins moved by the pin placer, ``make
+       r22-pin-plan-check`` in CI, and ``make r22-insertion``, seen failing
        with a reference 30 ps off (``runs/release-2.2.rst``)

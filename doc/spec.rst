@@ -1178,6 +1178,15 @@ fell inside the 0.5 um halo of the macro grid and stopped short of the
 macro, so the macro grid's halo is narrowed to 0.3 um. M8, M9, the pins and
 the via rules are those of 2.0 (``flow/settings_sic22.tcl``).
 
+Pins
+~~~~
+
+The floorplan's pin placer follows the netlist, and on the 2.2 netlist it
+moved 159 of the 199 signal pins along their edges. The 2.2 floorplan
+therefore places every signal pin from ``flow/pins_2.0.tcl``, which
+``scripts/pin_plan.py`` writes from the 2.0 final DEF, so that the abstract
+of 2.2 equals that of 2.0 and 2.1.
+
 Goal
 ~~~~
 
