@@ -199,7 +199,8 @@ R22_INSERTION_TOLERANCE_PS = 25
 R22_REPORT = $(BUILD)/signoff/driftwood_sic4_22/report.json
 
 r22-insertion:
-	python3 scripts/check_insertion.py $(R22_REPORT) $(R22_INSERTION_REFERENCE_PS) $(R22_INSERTION_TOLERANCE_PS)
+	python3 scripts/check_insertion.py $(R22_REPORT) $(R22_INSERTION_REFERENCE_PS) $(R22_INSERTION_TOLERANCE_PS) \
+		power/2.2/pending
 
 # Power by unit and class of the 2.2 sign-off run (the streaming window) and, when it has been run,
 # of the whole-run configuration (make r22-power-whole).

@@ -34,19 +34,19 @@ driftwood_sic4,wire_length_um,650258
 driftwood_sic4_22,bench_adapt_cycles,141
 driftwood_sic4_22,bench_latency_cycles,1777
 driftwood_sic4_22,bench_out_interval_cycles,12
-driftwood_sic4_22,cell_area_um2,16465.6
+driftwood_sic4_22,cell_area_um2,16484.9
 driftwood_sic4_22,core_area_um2,30318.7
 driftwood_sic4_22,die_area_um2,30318.7
 driftwood_sic4_22,excepted_endpoints,244
 driftwood_sic4_22,exceptions,11
-driftwood_sic4_22,hold_slack_ns,0.005436
+driftwood_sic4_22,hold_slack_ns,0.005652
 driftwood_sic4_22,max_delays_ns,0.678
 driftwood_sic4_22,period_ns,0.678
-driftwood_sic4_22,power_mw,109.87
-driftwood_sic4_22,setup_slack_ns,0.011466
+driftwood_sic4_22,power_mw,109.988
+driftwood_sic4_22,setup_slack_ns,0.011467
 driftwood_sic4_22,synth_cells,101348
-driftwood_sic4_22,timed_endpoints,70716
-driftwood_sic4_22,wire_length_um,640395
+driftwood_sic4_22,timed_endpoints,70680
+driftwood_sic4_22,wire_length_um,648060
 driftwood_sic4_eco,bench_adapt_cycles,141
 driftwood_sic4_eco,bench_latency_cycles,1777
 driftwood_sic4_eco,bench_out_interval_cycles,12
