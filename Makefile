@@ -268,9 +268,10 @@ r22-pin-plan-check: sic4-src
 	diff flow/pins_2.0.tcl $(R22_DIR)/pins_2.0.tcl && echo "pin plan: flow/pins_2.0.tcl equals the 2.0 layout's pins"
 
 # VIEWS OF RELEASE 2.2
-# The outline and pins are those of 2.0 and 2.1, so the abstract must equal 2.1's line for line and
-# the constraints must be the same; the timing models must hold the same arcs, and the comparison
-# lists the port groups and arcs that moved.
+# The outline and pins are those of 2.0 and 2.1, so the abstract's header and pins must equal 2.1's
+# line for line, and the constraints must be the same; its obstructions follow the grid's stacks on
+# M8. The timing models must hold the same arcs, and the comparison lists the port groups and arcs
+# that moved.
 .PHONY: r22-views r22-views-compare
 
 r22-views: r22-src
@@ -280,8 +281,10 @@ r22-views: r22-src
 r22-views-compare: r22-views
 	$(MAKE) --no-print-directory eco21-views
 	python3 scripts/view_compare.py --new-layout $(ECO21_DIR)/views $(R22_DIR)/views
-	cmp $(ECO21_DIR)/views/driftwood_sic.lef $(R22_DIR)/views/driftwood_sic.lef \
-		&& echo "views compare: the 2.2 abstract equals 2.1's line for line"
+	sed '/^  OBS/,$$d' $(ECO21_DIR)/views/driftwood_sic.lef > $(R22_DIR)/views/abstract_pins_2.1.txt
+	sed '/^  OBS/,$$d' $(R22_DIR)/views/driftwood_sic.lef > $(R22_DIR)/views/abstract_pins_2.2.txt
+	cmp $(R22_DIR)/views/abstract_pins_2.1.txt $(R22_DIR)/views/abstract_pins_2.2.txt \
+		&& echo "views compare: the 2.2 abstract's header, size and pins equal 2.1's line for line"
 
 # Any 1.x target runs for 2.2 as r22-TARGET (r22-synth, r22-place, r22-cts, r22-own-checks).
 r22-%: r22-src
