@@ -232,3 +232,23 @@ sign-off run recorded (``make signoff RECORD=1``).
      - +21.4 SS, +5.6 FF
      - 0
      - 0 in the run (63 of 315 windows); the four changed windows by seeds 1 and 2, M4.S.2 inside SRAM abstracts only
+   * - `power-01 <power-01.rst>`_
+     - 2.1 measured in the workload run's streaming window (150.3 mW, drop 2.18% VDD); first 2.2 layouts: tree trial of the per-access SRAM clocks, first 2.2 sign-off (all passed but record, 110.2 mW), drop analysis by layer and the wider M6 straps
+     - 4
+     - 111,981
+     - 16,499
+     - +11.1 (sign-off, first layout)
+     - 0
+     - +6.4 FF (sign-off, first layout)
+     - 0
+     - 0 in the runs (63 of 315 windows each)
+   * - `release-2.2 <release-2.2.rst>`_
+     - 2.2, per-access SRAM clocks, basis and reciprocal gated at IDLE, wider M6 straps, the 2.0 pins, from a clean checkout of 067b8d1 (a first attempt on 3a5aabf failed the abstract comparison): make signoff RECORD=1 (SIGNOFF PASS; drop share and insertion delay open), signoff --release (SIGNOFF PASS), views, whole-run power, DRC seeds; 109.99 mW while streaming against 2.1's 150.28 mW
+     - 4
+     - 112,172
+     - 16,485
+     - +11.5 (sign-off)
+     - 0
+     - +20.7 SS, +5.7 FF
+     - 0
+     - 0 in the run (63 of 315 windows); 248 of 315 windows with seeds 212, 2, 253, 307, 1, 260, M4.S.2 inside SRAM abstracts only
