@@ -10,14 +10,17 @@ places eight instances, one per receive path, and closes the chip around
 them from the hand-off views alone. These notes are for the engineer who
 places and connects them.
 
-Release 2.1, the 2.0 layout with one metal-only change, is the release.
-Release 2.0, with four lanes and 14 SRAM macros on 347.652 by 87.21 um, is
-the layout that 2.1 keeps. Releases 1.0 and 1.1, with three lanes and 12 SRAM macros on
+Release 2.2, a new layout of the 2.1 function that draws less power while
+it streams, is the release. Release 2.1 is the 2.0 layout with one
+metal-only change, and release 2.0, with four lanes and 14 SRAM macros on
+347.652 by 87.21 um, is the layout that 2.1 keeps and whose outline and
+pins 2.2 keeps. Releases 1.0 and 1.1, with three lanes and 12 SRAM macros on
 327.024 by 81.81 um, are described first, because 2.0 keeps their
 interface, constraints, port budgets, resets and scan mode. Section Release
 2.0 gives every view, figure and position in which 2.0 differs, and it
 rules where it speaks. Section Release 2.1 gives what a chip that took 2.0
-must take again.
+must take again, and section Release 2.2 what a chip that took 2.1 must take
+again.
 
 Every figure below names the run that made it. Except where route-01 is
 named, they all come from the released layouts:
@@ -78,6 +81,23 @@ named, they all come from the released layouts:
      - ``signoff run signoff/driftwood_sic4_eco.toml --only drc`` with seeds
        1 and 2 on the 2.1 GDS, which judged the four windows whose shapes
        differ from 2.0 (release-2.1 record, section DRC)
+   * - power-01
+     - ``signoff run signoff/driftwood_sic4_eco_stream.toml --only
+       power,ir`` on the 2.1 layout, its power and drop in the workload
+       run's streaming window (``runs/power-01.rst``)
+   * - release-2.2
+     - ``make signoff RECORD=1`` from a clean checkout of commit 3a5aabf,
+       which built 2.2 and ended its whole sign-off run in ``SIGNOFF PASS``,
+       the sign-off's release run of ``signoff/driftwood_sic4_22.toml`` on
+       the same layout, and ``make r22-power-whole`` (``runs/release-2.2.rst``)
+   * - release-2.2 own checks
+     - the 2.2 own checks, scan shift, ``make ir-share`` and ``make
+       r22-insertion`` of that run
+   * - release-2.2 views
+     - ``make r22-views-compare`` on that layout
+   * - DRC seeds 2.2
+     - ``signoff run signoff/driftwood_sic4_22.toml --only drc`` with
+       further seeds on the 2.2 GDS (release-2.2 record, section DRC)
 
 Each figure is given once, in the table where it stands, so a later run
 edits one place.
@@ -1244,13 +1264,216 @@ A chip placed from the 2.0 abstract keeps its floorplan, pin access and
 supply connections. Its timing, its netlist and its merged GDS must be run
 again with the 2.1 models, netlist, parasitics and GDS.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the 2.1 function that draws less power while
+the block streams. Ports, pins, outline, register map, modes, constraints
+and timing targets are those of 2.1, and INFO reads ``REVISION`` 2
+(``doc/interface.rst``). At the ports 2.2 is cycle for cycle the 2.1 design,
+INFO aside, as the locked bench measures it. Every cell, wire and via may
+differ from 2.1, so every view but the abstract must be taken again, and
+the chip's clock tree must be balanced again (section Clocks below).
+
+Inside, each SRAM macro's clock runs only in the cycles that clock an access
+into it, and the basis generator and the reciprocal unit stop in IDLE
+(specification, section Release 2.2). The M6 straps of the grid are wider,
+and the M8 and M9 straps and the supply pins are those of 2.0.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The eight blocks of the radio unit stream without a break while the unit
+transmits, so the figures that matter are those of the streaming window of
+the workload run (18,088.7 to 26,118.3 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, TT
+     - 2.1
+     - 2.2
+     - Run
+   * - power while streaming
+     - 150.3 mW
+     - 110.0 mW
+     - power-01 (2.1), release-2.2
+   * - power over the whole workload run
+     - 52.5 mW
+     - 36.2 mW
+     - release-2.1, release-2.2
+   * - static drop while streaming, VDD
+     - 2.18%
+     - 1.51%
+     - power-01 (2.1), release-2.2
+   * - static drop while streaming, VSS
+     - 1.82%
+     - 1.56%
+     - power-01 (2.1), release-2.2
+
+The block's share of the chip's 3% drop budget is 1.5% a rail. 2.1 (and
+2.0) exceed it while streaming by the figures above, and 2.2 by 0.01% on
+VDD and 0.06% on VSS, so a chip that places 2.2 must leave the block 1.56%
+(2.1: 2.18%).
+
+Views
+~~~~~
+
+``make r22-views`` writes the 2.2 views to ``build/r22/views/``, and ``make
+r22-views-compare`` holds them against 2.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - View
+     - Take again
+     - 2.2 against 2.1 (release-2.2 views)
+   * - ``driftwood_sic.gds``
+     - yes
+     - a new layout; the outline, the pins and the SRAM places are those
+       of 2.1
+   * - ``driftwood_sic.v``, ``driftwood_sic_pg.v``
+     - yes
+     - 91,412 instances added and 87,866 removed by name; the same 199
+       ports
+   * - ``driftwood_sic.spef``
+     - yes
+     - every net extracted again
+   * - ``driftwood_sic_ss.lib``, ``driftwood_sic_ff.lib``
+     - yes
+     - the same 1,091 tables, moved by the port groups below
+   * - ``driftwood_sic.lef``
+     - yes, for routing over the block on M8
+     - header, size and all 201 pins equal line for line; the M8
+       obstructions of the grid's stacks are 40 nm taller with the wider
+       M6 straps
+   * - ``driftwood_sic.sdc``
+     - no
+     - equal but for the register whose clock pin each port delay names as
+       its reference
+
+Change of each port group's arcs, 2.2 against 2.1, over every table point
+(``scripts/view_compare.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Arcs
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` insertion
+     - clock tree path
+     - +40.1 to +47.8
+     - +26.2 to +30.2
+   * - ``clk_reg`` insertion
+     - clock tree path
+     - -22.8 to -16.6
+     - -11.3 to -9.1
+   * - ``txref_tdata``, ``txref_tvalid``
+     - setup and hold to ``clk``
+     - -79.3 to +85.3
+     - -46.5 to +48.8
+   * - ``rxin_tdata``, ``rxin_tvalid``
+     - setup and hold to ``clk``
+     - -76.4 to +76.9
+     - -44.3 to +44.2
+   * - ``rxout_tdata``, ``rxout_tvalid``
+     - delay from ``clk``
+     - -1.2 to +57.7
+     - -1.4 to +32.9
+   * - ``reg_rdata``
+     - delay from ``clk_reg``
+     - -212.2 to +158.7
+     - -110.4 to +79.0
+   * - ``reg_addr``, ``reg_wdata``, ``reg_we``, ``reg_req``
+     - setup and hold to ``clk_reg``
+     - -32.8 to +31.8
+     - -16.8 to +16.5
+   * - ``reg_ack``
+     - delay from ``clk_reg``
+     - -7.3 to +0.8
+     - -5.0 to +0.7
+   * - ``scan_in``, ``scan_out``
+     - setup, hold and delay
+     - -45.2 to +85.2
+     - -26.2 to +44.7
+
+The stream ports' arcs hold the insertion, so they move with it. The
+register port's arcs stay within its 4.5 ns budget. A chip placed from the
+2.1 abstract keeps its floorplan, pin access and supply connections, and
+must run its timing, netlist, merged GDS and clock tree balance again with
+the 2.2 views.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 SS
+     - 2.2 SS
+     - 2.1 FF
+     - 2.2 FF
+     - Run
+   * - ``clk`` insertion, port to every register and macro clock pin,
+       derates off
+     - 283.3 to 309.3 ps
+     - 335.1 to 354.1 ps
+     - 172.6 to 189.9 ps
+     - 201.5 to 218.6 ps
+     - own checks of release-2.0 and release-2.2
+   * - ``clk`` skew, the same pins
+     - 26.1 ps
+     - 18.9 ps
+     - 17.3 ps
+     - 17.1 ps
+     - the same
+   * - ``clk``, mean arrival at the registers
+     - 294.2 ps
+     - 345.0 ps
+     - 180.1 ps
+     - 210.9 ps
+     - release-2.1, release-2.2
+   * - ``clk_reg``, mean arrival at the registers
+     - 97.8 ps
+     - 81.7 ps
+     - 57.1 ps
+     - 47.6 ps
+     - release-2.1, release-2.2
+
+The timing models measure every port arc from the clock pin, so the
+insertion is inside them and moves them by the figures of the views table.
+
+The chip's tree was balanced to the insertion delay of 2.0, which 2.1
+keeps. ``make r22-insertion`` holds 2.2's mean ``clk`` arrival at the
+registers at SS within 25 ps of 2.1's 294.2 ps, and 2.2 misses that by
+25.8 ps (open as ``insertion_delay``): its tree is 50.8 ps deeper at SS and
+30.8 ps at FF, because the basis generator and the reciprocal unit are now
+gated branches of their own. A chip that takes 2.2 must balance its tree to
+the 2.2 models.
+
 Open at integration
 -------------------
 
 These points are open until a chip-level run covers them:
 
-* No chip tool has read any view of 1.x, 2.0 or 2.1, and no chip-level
-  timing, DRC, LVS or drop run includes the block.
+* No chip tool has read any view of 1.x, 2.0, 2.1 or 2.2, and no
+  chip-level timing, DRC, LVS or drop run includes the block.
+* At streaming power 2.0 and 2.1 need 2.18% of the drop budget on VDD and
+  1.82% on VSS, and 2.2 needs 1.51% and 1.56%, all over the block's 1.5%
+  share, so a chip must leave the block that much. All these figures rest
+  on the SRAM power that the configuration gives the macros.
+* The ``clk`` insertion of 2.2 is 50.8 ps above that of 2.0 and 2.1 at SS
+  and 30.8 ps at FF, so a chip balanced to 2.1 must balance its tree again
+  for 2.2.
+* The DRC of 2.2 judged 248 of the 315 windows (the sign-off run's draw and
+  seeds 212, 2, 253, 307, 1, 260), all markers inside the SRAM abstracts; 67 windows were
+  not judged (DRC seeds 2.2).
+* 2.2 was shown cycle-identical to 2.1 at the ports by the locked bench and
+  gate-level simulation, not by a formal comparison of the two.
 * The DRC of 2.1 judged the sign-off run's 63 windows and the four windows
   whose shapes differ from 2.0. The other windows hold the shapes of 2.0,
   which the 2.0 seeds judged, and were not run again on the 2.1 GDS.

@@ -8,72 +8,82 @@ cancels the leakage into one uplink subband with a 24-coefficient cross-band
 kernel (the subband, its two neighbours and three third-order products, four
 taps each), adapted by order-2 decorrelated affine projection through a
 shared reciprocal unit. A synthesis filterbank rebuilds the cleaned
-122.88 Msps stream. Releases 2.0 and 2.1 have four lanes and 14 SRAM macros.
+122.88 Msps stream. Releases 2.0 to 2.2 have four lanes and 14 SRAM macros.
 
-<img src="doc/layout-2.0.png" alt="Release 2.0 layout" width="640">
+<img src="doc/layout-2.2.png" alt="Release 2.2 layout" width="640">
 
-The routed release 2.0 layout, 347.652 um by 87.21 um, with lanes 0 and 1
+The routed release 2.2 layout, 347.652 um by 87.21 um, with lanes 0 and 1
 west and lanes 2 and 3 east of the filterbanks and the shared units
-(`make sic4-picture`, copied to `doc/layout-2.0.png`). Release 2.1 is that
-layout with a metal-only change in two spare cells on the west edge, below
-lane 0's register file, marked in `doc/eco-2.1.png` (`make eco21-picture`) with the macro
-outlines drawn over the wiring. The placement coloured by unit is in
-`doc/floorplan-2.0.png`, and that of 1.0 in `doc/floorplan.png`.
+(`make r22-picture`, copied to `doc/layout-2.2.png`). The 2.0 layout, which
+2.1 keeps, is in `doc/layout-2.0.png`, and the metal-only change of 2.1 is
+marked in `doc/eco-2.1.png` (`make eco21-picture`). The placement of 2.0
+coloured by unit is in `doc/floorplan-2.0.png`, and that of 1.0 in
+`doc/floorplan.png`.
 
-**Release 2.1** is the layout of commit 254b3a2: the 2.0 layout with
-one metal-only ECO that gives INFO (0x004) a revision field, `[7:4]
-REVISION` beside `[3:0] LANES`, so that the radio unit's software can tell
-the metal revisions of the four-lane layout apart (0 on 2.0, 1 on 2.1;
-specification, section Release 2.1). The logic stands in two spare gates of
-group `c00r2`; no cell was added, removed, moved or resized, the changed
-nets were routed on M2 to M4, and six masks changed (V1, M2, V2, M3, V3,
-M4). From a clean checkout with an empty build folder, `make signoff
-RECORD=1` rebuilt 2.0 and 2.1 and ended in `SIGNOFF PASS` for both with
-their own checks and `make ir-share` passing, and `signoff run
-signoff/driftwood_sic4_eco.toml --release` ended in `SIGNOFF PASS`
-(`runs/release-2.1.rst`). The figures below come from those runs.
-`doc/integration.rst`, section Release 2.1, tells a chip that took 2.0
+**Release 2.2** is the layout of commit 067b8d1: a new layout of the 2.1
+function that draws 26.8% less than 2.1 while the block streams, with the
+same pins, outline, constraints and timing targets, and INFO's `REVISION`
+at 2 (specification, section Release 2.2). Each SRAM macro's
+clock runs only in the cycles that clock an access into it, the basis
+generator and the reciprocal unit stop in IDLE, and the grid's M6 straps
+are wider. Power is judged in the streaming window of the workload run,
+where 2.1 draws 150.3 mW. From a clean checkout with an empty build folder,
+`make signoff RECORD=1` built 2.2 and its whole sign-off run ended in
+`SIGNOFF PASS`, and `signoff run signoff/driftwood_sic4_22.toml --release`
+ended in `SIGNOFF PASS` (`runs/release-2.2.rst`). Two of the project's own
+checks fail on 2.2 and stand open: the drop at streaming power is 1.51% on
+VDD and 1.56% on VSS against the block's 1.5% share, and the `clk`
+insertion delay at SS is 50.8 ps above 2.1's, against the 25 ps that the
+chip's tree allows. 2.2 is therefore not a drop-in for 2.1: a chip must
+balance its tree again. The figures below come from those runs, and
+commit 5e505a9 holds the recorded ones in `runs/signoff.csv`.
+`doc/integration.rst`, section Release 2.2, tells a chip that took 2.1
 which views to take again.
 
-Release 2.0 (commit 87d84a7) is still built and signed off from this
-checkout: `make signoff` builds it first, `signoff/driftwood_sic4.toml`
-judges it without recording, so that its record check holds the rebuilt
-layout to its released figures, and the 2.1 ECO is a script on that
-database (`eco/2.1/`). Releases 1.0 (commit 93cd59a) and 1.1 (commit
-eb7005e) are built and signed off by `make signoff-1x`, with their figures
-in `runs/release-1.0.rst` and `runs/release-1.1.rst`. The 1.1 ECO is a
-script on the 1.0 database with its RTL and test changes as patches in
-`eco/`, 2.0 takes that copy with the patches in `sic4/` on top, and 2.1
-takes the 2.0 copy with the patches in `eco/2.1/`, each in a build folder
-of its own (`build/eco/`, `build/sic4/`, `build/eco21/`).
+Releases 2.0 (commit 87d84a7) and 2.1 (commit 254b3a2) are still built and
+signed off from this checkout by `make signoff-2x`, and releases 1.0
+(commit 93cd59a) and 1.1 (commit eb7005e) by `make signoff-1x`, each
+judged without recording, so that its record check holds the rebuilt layout
+to its released figures (`runs/release-1.0.rst` to `runs/release-2.1.rst`).
+The 1.1 ECO is a script on the 1.0 database with its RTL and test changes as
+patches in `eco/`, 2.0 takes that copy with the patches in `sic4/` on top,
+2.1 takes the 2.0 copy with the patches in `eco/2.1/` and is a script on
+the 2.0 database, and 2.2 takes the 2.1 copy with the patches in
+`power/2.2/` and has a layout of its own, each in a build folder of its
+own (`build/eco/`, `build/sic4/`, `build/eco21/`, `build/r22/`).
 
 ## Targets
 
-Release 2.1, from the runs of `runs/release-2.1.rst` (release-2.1 is the
-`make signoff RECORD=1` run, whose 2.1 figures the `--release` run
-repeated).
+Release 2.2, from the runs of `runs/release-2.2.rst` (release-2.2 is the
+`make signoff RECORD=1` run, whose figures the `--release` run repeated).
+Power and drop are judged in the streaming window of the workload run
+(18,088.7 to 26,118.3 ns); 2.1's figures there come from
+`runs/power-01.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| INFO | `[3:0]` LANES, `[7:4]` REVISION | 0x14 (four lanes, revision 1) on the RTL, the synthesized and the final netlist; the same case fails on the 2.0 RTL | bench `info`, gatesim, release-2.1 |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 2 spare gates used, 10 nets rerouted (at most 10); wiring from V4 up unchanged | frozen and goals, release-2.1 |
-| Masks changed | | V1, M2, V2, M3, V3, M4 | mask comparison, release-2.1 |
-| Output interval | 12 cycles on all streams | 12 | bench `workload`, release-2.1 |
-| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, release-2.1 |
-| Adaptation step | at most 192 cycles | 141 | bench `workload`, release-2.1 |
-| Output against the model | bit-exact | bit-exact, 8 of 8 runs at four lanes, RTL and both netlists | release-2.1 (bench, gatesim) |
-| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +12.8, +181.3, +225.6 ps; +178.5 ps at SS through the used spares | release-2.1, slack through the spares |
-| Hold, both modes | slack >= 0 at SS, TT, FF | +21.4, +9.6, +5.6 ps; +115.6 ps at FF through the used spares | release-2.1, slack through the spares |
-| Clock skew, `clk` | 30 ps aimed | 26.1 ps SS, 17.3 ps FF | own checks in release-2.1 |
-| Static IR drop | at most 3% per rail, of which 1.5% for the block | 0.87% VDD, 0.89% (6.2 mV) VSS | release-2.1, `make ir-share` |
-| Power, TT workload | | 52.5 mW | release-2.1 |
-| DRC, LVS, router violations | none | none in the run (DRC on 63 of 315 windows, none of them changed); seeds 1 and 2 judged the four windows whose shapes differ from 2.0, with no marker outside the fakeram abstracts | release-2.1, DRC seeds in `runs/release-2.1.rst` |
-| SLVT share | at most 25% of cells | 3.9% | own checks in release-2.1 |
-| Utilization | 63% | 62.0% routed | release-2.1 |
-| Coverage | 90% of lines and branches | 98.9% and 97.7%, no exclusion | release-2.1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release-2.1 |
-| Die area | at most 30,320 um2 | 30,318.7 um2 (347.652 x 87.21 um) | release-2.1 |
-| Placed cells | about 88,000 at three lanes; four lanes planned | 108,626 routed with 1,008 spare cells, 2 of them used | release-2.1 |
+| Power while streaming, TT | at most 75% of 2.1's 150.28 mW, 112.71 mW | 109.99 mW (73.2%, 26.8% less than 2.1) | release-2.2 (goal `power_mw`) |
+| Power over the whole workload run, TT | | 36.24 mW, 31.0% less (2.1: 52.49 mW); drop 0.55% VDD, 0.78% VSS | `make r22-power-whole`, release-2.2 |
+| Static IR drop while streaming | at most 3% per rail, of which 1.5% for the block | 1.51% VDD, 1.56% (10.9 mV) VSS, over the block's share (open); 2.1: 2.18%, 1.82% | release-2.2, `make ir-share` |
+| INFO | `[3:0]` LANES, `[7:4]` REVISION | 0x24 (four lanes, revision 2) on the RTL, the synthesized and the final netlist; the case fails on the 2.1 RTL | bench `info`, gatesim, `make r22-info-open`, release-2.2 |
+| Ports | cycle for cycle as 2.1, INFO aside | the locked bench's eight runs pass on the RTL and both netlists | release-2.2 (bench, gatesim) |
+| Output interval | 12 cycles on all streams | 12 | bench `workload`, release-2.2 |
+| Latency, receive in to cleaned out | constant, at most 2,200 cycles | 1,777 on every beat | bench `workload`, release-2.2 |
+| Adaptation step | at most 192 cycles | 141 | bench `workload`, release-2.2 |
+| Setup, `clk` 678 ps | slack >= 0 at SS, TT, FF | +11.5, +174.3, +219.1 ps | release-2.2 |
+| Hold, both modes | slack >= 0 at SS, TT, FF | +20.7, +10.7, +5.7 ps | release-2.2 |
+| Clock slew | at most 60 ps at TT on every clock pin | 26.7 ps | release-2.2 |
+| Clock skew, `clk` | 30 ps aimed | 18.9 ps SS, 17.1 ps FF | own checks in release-2.2 |
+| `clk` insertion delay, SS | within 25 ps of 2.1's 294.2 ps | 345.0 ps (+50.8 ps, open); 210.9 ps at FF (2.1: 180.1 ps) | release-2.2, `make r22-insertion` |
+| Abstract | pins and size equal to 2.1's | header, size and 201 pins equal line for line; M8 obstructions follow the wider M6 straps' stacks | `make r22-views-compare`, release-2.2 views |
+| DRC, LVS, router violations | none | none in the run (63 of 315 windows); seeds 212, 2, 253, 307, 1, 260 judged 248 of 315 windows with the run's draw, with M4.S.2 markers inside the SRAM abstracts only; 67 windows not judged (open) | release-2.2, DRC seeds in `runs/release-2.2.rst` |
+| Scan | 8 chains within 5% | 8 chains of 2,153 to 2,154 flops, shifting in the final netlist | own checks in release-2.2 |
+| SLVT share | at most 25% of cells | 3.7% | own checks in release-2.2 |
+| Utilization | 63% | 63.1% routed | release-2.2 |
+| Coverage | 90% of lines and branches | 98.9% and 97.7%, no exclusion | release-2.2 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-2.2 |
+| Die area | at most 30,320 um2 | 30,318.7 um2 (347.652 x 87.21 um), as 2.0 and 2.1 | release-2.2 |
+| Placed cells | about 88,000 at three lanes; four lanes planned | 112,172 routed with 1,008 spare cells | release-2.2 |
 
 ## Layout of the repository
 
@@ -86,10 +96,11 @@ repeated).
 | `tests/` | generated cases (`tests/cases/`, and `tests/cases4/` for four lanes), the four-state reset bench, the lane-count sweep and the scan shift bench |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, cloning, clock tree, routing, ECO, fill and hand-off view scripts |
-| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing, drop share), the GDS merge, the readers of DRC windows and of the views, the mask comparison of two GDS, the spare-group ranking and the ECO picture |
+| `scripts/` | the project's own checks (floorplan, stage balance, clock tree, cloning report, routed timing, drop share, insertion delay), the power table by unit and class, the GDS merge, the readers of DRC windows and of the views, the mask comparison of two GDS, the spare-group ranking and the ECO picture |
 | `eco/` | the release 1.1 ECO: RTL and bench patches, the patch generator (`cone_patch.py`), the ECO script on the 1.0 database (`function.tcl`) and the open list of 1.1 (`eco/pending`); in `eco/2.1/` the release 2.1 ECO: RTL and bench patches, the spare-cell patch (`patch.tcl`), the scripts that rewire, route and join the wires on the 2.0 database, and the open list of 2.1 (`eco/2.1/pending`) |
+| `power/2.2/` | release 2.2: the RTL patches on the 2.1 sources (per-access SRAM clocks, basis and reciprocal gates, REVISION 2), the bench patch (REVISION 2 in the four benches), and the open list of 2.2 (`power/2.2/pending`) |
 | `sic4/` | release 2.0: the patches that take the 1.1 sources to four lanes, to the four-lane cases and to the 2.0 bench checks, the coefficient address proof (`sic4/proof/`), and the open list of 2.0 (`sic4/pending`) |
-| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`), 1.1 (`driftwood_sic_eco.toml`), 2.0 (`driftwood_sic4.toml`) and 2.1 (`driftwood_sic4_eco.toml`), locked limits and the open list of 1.0 |
+| `signoff/` | sign-off configurations of 1.0 (`driftwood_sic.toml`), 1.1 (`driftwood_sic_eco.toml`), 2.0 (`driftwood_sic4.toml`), 2.1 (`driftwood_sic4_eco.toml`, and `driftwood_sic4_eco_stream.toml` for its power while streaming) and 2.2 (`driftwood_sic4_22.toml`, with `driftwood_sic4_22_layout.toml` and `driftwood_sic4_22_whole.toml` for the whole run), locked limits and the open list of 1.0 |
 | `tools/` | everything that names an implementation tool: make includes, the synthesis script, versions and which tool runs each step (`tools/README.rst`) |
 | `runs/` | table and records of the runs, and `signoff.csv`, the recorded figures of the last whole sign-off run |
 
@@ -124,28 +135,47 @@ through routing, ECO and fill with the scan shift, layout and route checks
 and the own checks, `signoff run --early` on its placed layout, the
 equivalence of its synthesized netlist to the RTL and of its final netlist
 to the synthesized one, and its GDS. Any 1.x target runs for 2.0 as
-`make sic4-TARGET`, in `build/sic4/`. Last, `make eco21-ci` runs the 2.1
+`make sic4-TARGET`, in `build/sic4/`. Then `make eco21-ci` runs the 2.1
 ECO: the patched copy, `signoff run signoff/driftwood_sic4_eco.toml --only
 lock,design,bench`, the copy's four-state, lane-count and random-start reset
 benches, the ECO stage on the 2.0 layout just built with its route check and
 the floorplan check of the used spares, the equivalence of the patched
 netlist to the patched RTL and of the ECO's final netlist to the patched
 netlist, and the mask comparison of the 2.0 and 2.1 GDS, which fails on a
-change above M4.
+change above M4. Last, `make r22-ci` runs for 2.2 `signoff run
+signoff/driftwood_sic4_22.toml --only lock,design,bench`, the 2.2 copy's
+four-state, lane-count and random-start reset benches and the INFO case on
+the 2.1 RTL, synthesis, the layout through routing, ECO and fill with the
+scan shift, layout and route checks and the own checks, `signoff run
+--early` on its placed layout, the equivalence of its synthesized netlist
+to the RTL and of its final netlist to the synthesized one, and its GDS.
+Any 1.x target runs for 2.2 as `make r22-TARGET`, in `build/r22/`, with
+`flow/settings_sic22.tcl`.
 
-`make signoff` builds the 2.0 layout, its GDS, scan shift, four-state run
+`make signoff` builds the 2.2 layout, its GDS, scan shift, four-state run
+and own checks from the checkout, the 2.2 benches, the route check and the
+final-netlist equivalence, then runs the whole `signoff run` of
+`signoff/driftwood_sic4_22.toml`, `make ir-share` on its report (the drop
+at streaming power), the insertion-delay check (`make r22-insertion`) and
+the power tables by unit and class (`make r22-power-tables`). `make
+signoff RECORD=1` writes its figures to `runs/signoff.csv`. `make
+r22-power-whole` judges the 2.2 layout's power over the whole workload run
+with `signoff/driftwood_sic4_22_whole.toml`, and `make eco21-stream` that
+of 2.1 in the streaming window. `make signoff-2x` builds and signs off 2.0
+and 2.1 as follows, without recording.
+
+`make sic4-signoff` builds the 2.0 layout, its GDS, scan shift, four-state run
 and own checks from the checkout, runs the whole `signoff run` of
 `signoff/driftwood_sic4.toml` without recording, so that its record check
 judges the rebuilt layout against the released figures, and `make
 ir-share` on its report, which holds each supply's drop to the block's 1.5%
-share (`make sic4-signoff`). It then signs off 2.1 (`make eco21-signoff`):
+share. `make eco21-signoff` then signs off 2.1:
 the ECO stage on that database, the GDS, the 2.1 benches, the scan shift of
 the ECO's final netlist, the own checks with the list of used spares, the
 route check, the mask comparison and the final-netlist equivalence, then the
 whole `signoff run` of `signoff/driftwood_sic4_eco.toml`, `make ir-share`
 and the slack of every path through the used spares with the run's own
-parasitics (`make eco21-spare-paths`). `make signoff RECORD=1` writes the
-figures of 2.1 alone to `runs/signoff.csv`. `make signoff-1x` builds and
+parasitics (`make eco21-spare-paths`). `make signoff-1x` builds and
 signs off 1.0 and 1.1 in the same way, with the random-start reset runs of
 the 1.1 ECO. A whole run takes 30 to 60 minutes and 10 to 13 GB for each
 configuration.
@@ -156,6 +186,8 @@ writes both and compares them), `make sic4-views` those of 2.0 to
 `build/sic4/views/` (`make sic4-views-compare` holds its models and netlist
 against those of 1.1), and `make eco21-views` those of 2.1 to
 `build/eco21/views/` (`make eco21-views-compare` holds them against 2.0's,
+with the abstract equal line for line), and `make r22-views` those of 2.2
+to `build/r22/views/` (`make r22-views-compare` holds them against 2.1's,
 with the abstract equal line for line): the GDS, the
 abstract LEF, Liberty timing models at SS and at FF (each from a session with
 one corner loaded and an SDC without driving cells), the netlist with and
@@ -187,7 +219,53 @@ written in its commit message.
 
 ## Status
 
-Release 2.1 is signed off (`runs/release-2.1.rst`). Closed for 2.1:
+Release 2.2 is signed off: its whole sign-off run and its `--release` run
+ended in `SIGNOFF PASS` (`runs/release-2.2.rst`). Two of the project's own
+checks stand open, so 2.2 is not a drop-in for 2.1. Closed for 2.2:
+
+* While streaming, 2.2 draws 109.99 mW against 2.1's 150.28 mW in the same
+  window, within the goal of 75% (112.71 mW) that its configuration holds.
+  The SRAM clock pins draw 29.4 mW in place of 71.4 mW.
+* The ports are cycle for cycle those of 2.1, INFO aside: the locked bench's
+  runs pass on the 2.2 RTL, the synthesized and the final netlist, and the
+  INFO case expects REVISION 2, which fails on the 2.1 RTL.
+* The pins stand where 2.0 and 2.1 have them, from a pin plan written from
+  the 2.0 final DEF.
+* Timing is met in both modes at SS, TT and FF, with the clock-gating checks
+  of every new gate, `clk` skew is 18.9 ps at SS, and clock slew stays
+  within 60 ps at TT on every clock pin.
+* The enable registers load in every cycle and the read data registers keep
+  loading; the per-access gates stand in the tree where the 2.0 macro
+  buffers stood.
+* The 1.x, 2.0 and 2.1 sources are unchanged, and the 2.0 final DEF built
+  with the changed tree stage and floorplan is byte-identical to its
+  release.
+
+Open for 2.2 (`power/2.2/pending` and otherwise):
+
+* `ir_share`: the drop at streaming power is 1.51% on VDD and 1.56% on VSS,
+  over the block's 1.5% share (the sign-off limit of 3% passes), at leaf
+  clock buffers where the rails carry most of the drop. 2.1 gives 2.18% and
+  1.82% in the same window.
+* `insertion_delay`: the `clk` insertion at SS is 345.0 ps against 2.1's
+  294.2 ps. The basis and reciprocal gates give the tree builder more gated
+  branches, and its tree came out 50 ps deeper. A chip that places 2.2 must
+  balance its tree again.
+* `mutant_wmask_hold`, `mutant_recip_gate`: two mutants in the new gating
+  logic survive; neither can change an output, and the locked bench cannot
+  catch them. `mutant_sfb_beat` and `mutant_coef_pending` survive as in
+  2.0 and 2.1.
+* `drc_macro_pins`: as for 2.0. DRC judged 248 of the 315 windows (79%), the run's draw and seeds 212, 2, 253, 307, 1, 260; the other 67 stand open (`drc_coverage`).
+* The rtl check rests 1,956 of 52,572 compare points on random cycles, the
+  equivalence checker was not tried on the final netlist, and 2.2 was not
+  compared formally with 2.1.
+* The register-bank gates and the recovery stage that the plan allowed were
+  not made.
+
+Release 2.1 is still built and signed off by `make signoff-2x`
+(`runs/release-2.1.rst`). At streaming power its drop is 2.18% on VDD and
+1.82% on VSS, over the block's share (`ir_share_streaming` in
+`eco/2.1/pending` and `sic4/pending`). Closed for 2.1:
 
 * INFO reads `[7:4] REVISION` beside `[3:0] LANES`. The bench case `info`
   expects LANES 4 and REVISION 1: it fails on the 2.0 RTL and passes on the
@@ -222,7 +300,7 @@ Open for 2.1 (`eco/2.1/pending` and otherwise):
   final netlist, where it gave no answer for 1.x and 2.0.
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
 
-Release 2.0 is still built and signed off by `make signoff` (`runs/release-2.0.rst`). Closed for 2.0:
+Release 2.0 is still built and signed off by `make signoff-2x` (`runs/release-2.0.rst`). Closed for 2.0:
 
 * The four-lane layout is routed, filled and streamed with no router
   violation, and its own checks pass: stage spread 9.0 ps at most, `clk`
@@ -263,7 +341,7 @@ Open for 2.0 (`sic4/pending` and otherwise):
 * The scan shift simulation models LVT and SLVT cells by their RVT twins.
 * The random-start reset run at four lanes runs in CI at seeds 7, 3 and 11
   (seeds 1 to 12 passed after the release, `runs/release-2.0.rst`), and
-  `make signoff` does not run it for 2.0.
+  `make signoff-2x` does not run it for 2.0.
 
 The open lists of 1.0 (`signoff/pending`) and 1.1 (`eco/pending`) stay as
 they were released, and what follows holds for those layouts.
