@@ -362,9 +362,12 @@ TAPS_RX = 0x140
 TAPS_SYN = 0x180
 COEF_BASE = 0x200
 
+STATUS_IDLE = 1 << 0
+STATUS_INIT_DONE = 1 << 1
 STATUS_CFG_ERR = 1 << 2
 STATUS_TX_MISSING = 1 << 3
 STATUS_RX_MISSING = 1 << 5
+STATUS_RUNNING = 1 << 7
 
 
 def signed(value, bits):
@@ -420,6 +423,7 @@ class Block:
         self.status = 0
         self.running = False
         self.coefficients = [[(0, 0)] * 24 for _ in range(lanes)]
+        self.coef_q_latch = [0] * lanes
 
     def write(self, addr, data):
         """Register write, with the idle-only rules of the register map."""
@@ -447,11 +451,12 @@ class Block:
                 self.taps[base][addr - base] = signed(data, 21)
 
     def read(self, addr):
-        """Register read of the idle block (STATUS, taps, lane words and coefficients)."""
+        """Register read, with the Q latch of each lane's coefficient window."""
         if addr == CTRL:
             return self.ctrl
         if addr == STATUS:
-            return self.status | (0 if self.running else 3)
+            state = STATUS_RUNNING if self.running else STATUS_IDLE
+            return self.status | STATUS_INIT_DONE | state
         if addr == STEP:
             return self.step_reg
         if addr == REGULARIZATION:
@@ -469,8 +474,11 @@ class Block:
             word = (addr - COEF_BASE) % 64
             if word >= 48:
                 return 0
-            value = self.coefficients[index][word // 2][word % 2]
-            return value & 0xFFFFFFFF
+            if word % 2:
+                return self.coef_q_latch[index]
+            value_i, value_q = self.coefficients[index][word // 2]
+            self.coef_q_latch[index] = value_q & 0xFFFFFFFF
+            return value_i & 0xFFFFFFFF
         return 0
 
     def lane_config(self, index):
@@ -664,11 +672,35 @@ def check_convergence(rng):
     return passed
 
 
+def check_registers(rng):
+    """Read the Q latch across coefficients, and STATUS and a lane word while running."""
+    block = Block()
+    for c in range(24):
+        block.coefficients[1][c] = (rng.randrange(-2 ** 20, 2 ** 20), rng.randrange(-2 ** 20, 2 ** 20))
+    block.write(LANE_BASE + 2, 0x123)
+    failures = []
+    block.read(COEF_BASE + 64 + 2 * 3)
+    if block.read(COEF_BASE + 64 + 2 * 5 + 1) != block.coefficients[1][3][1] & 0xFFFFFFFF:
+        failures.append("COEF_Q(1, 5) after COEF_I(1, 3) is not w_3 Q")
+    if block.read(STATUS) != STATUS_IDLE | STATUS_INIT_DONE:
+        failures.append("STATUS while idle")
+    block.running = True
+    if block.read(STATUS) != STATUS_RUNNING | STATUS_INIT_DONE:
+        failures.append("STATUS while running")
+    if block.read(LANE_BASE + 2) != 0x123:
+        failures.append("LANE_MAP(1) read while running")
+    block.write(LANE_BASE + 2, 0x456)
+    if block.read(LANE_BASE + 2) != 0x123 or not block.read(STATUS) & STATUS_CFG_ERR:
+        failures.append("LANE_MAP(1) write while running")
+    print(f"register reads: {', '.join(failures) or 'as the register map gives'}")
+    return not failures
+
+
 def selftest():
     """Run every self-check and return the number of failures."""
     import random
     rng = random.Random(20240611)
-    checks = [check_lag_product, check_fft, check_recip, check_pair, check_convergence]
+    checks = [check_lag_product, check_fft, check_recip, check_pair, check_convergence, check_registers]
     failures = 0
     for check in checks:
         if not check(rng):
