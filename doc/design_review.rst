@@ -68,8 +68,9 @@ hold at SS, TT and FF are timed on every register and macro pin.
        the clear ended, pairing TX m-2 with RX m on one start and RX m+1 on
        another.
      - serious
-     - RX sets the grid; each RX beat pairs with the TX beat from 6 cycles
-       before to 5 after it; a missing beat is zero and sets a sticky bit.
+     - RX sets the grid; each slot takes the RX and TX beats of its window,
+       6 cycles before its grid point to 5 after; a missing beat is zero and
+       sets a sticky bit.
      - ``starts`` (every slot phase, TX skew -6 to +5 and outside)
    * - DR-07
      - A run=0 write mid-frame lost or tore a tap write, and clearing adapt
@@ -335,10 +336,13 @@ that covers it.
        it as it took 2.1.
      - serious
      - The floorplan places every signal pin from a plan written from the
-       2.0 final DEF, the 2.2 abstract must equal 2.1's line for line, the
-       port arcs of the timing models are compared with 2.1's, and the clk
+       2.0 final DEF, the 2.2 abstract's header, size and pins (its text
+       before the first OBS) must equal 2.1's line for line, the port arcs
+       of the timing models are compared with 2.1's, and the clk
        insertion delay at SS must stay within 25 ps of 2.1's, to which the
-       chip's tree was balanced.
+       chip's tree was balanced. The M8 obstructions follow the wider M6
+       straps, so a chip takes the 2.2 abstract again for routing over the
+       block on M8.
      - ``make r22-views-compare``, which failed on the first release
        attempt with 159 pins moved by the pin placer, ``make
        r22-pin-plan-check`` in CI, and ``make r22-insertion``, seen failing

@@ -112,10 +112,10 @@ read only in that cycle.
 
 RX beats set the grid. After a start, the first RX beat that arrives at
 least 6 cycles after the clear ends is sample 0 of frame 0, and RX beats
-must then come exactly 12 cycles apart. Each RX beat pairs with the TX beat
-that arrives from 6 cycles before it to 5 cycles after it, so the pairing
-does not depend on when a start falls. Larger fixed delays between the two
-streams are absorbed by the lanes' four taps.
+must then come exactly 12 cycles apart. Each slot takes the RX and TX beats
+of its window, from 6 cycles before the slot's grid point to 5 cycles after
+it, so the pairing does not depend on when a start falls. Larger fixed
+delays between the two streams are absorbed by the lanes' four taps.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,8 @@ streams are absorbed by the lanes' four taps.
      - RX sample taken as 0, STATUS.rx_missing set
    * - an RX beat off the 12-cycle grid
      - it replaces the slot's sample, STATUS.rx_extra set
-   * - beats while idle, in reset, clearing, draining, or before the grid
+   * - beats while idle, in reset, clearing, draining, or before the grid,
+       except a TX beat in the first slot's window
      - ignored, no status bit
 
 ``rxout`` gives one beat every 12 cycles from the first output group on. The
@@ -151,9 +152,12 @@ The port is a four-phase handshake in ``clk_reg``:
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host may then start the next access.
 
-An access takes about 6 ``clk_reg`` cycles when the compute side is free. A
-coefficient read can wait up to 192 ``clk`` cycles more for the lane's quiet
-window. Any number of cycles may pass between the steps.
+With the compute side free, ``reg_ack`` rises at the third ``clk_reg`` edge
+after the first edge that samples ``reg_req`` at 1, and falls at the third
+edge after the first edge that samples it at 0. This holds for every access,
+tap and coefficient accesses included. A coefficient read of a running lane
+can wait up to 192 ``clk`` cycles more for the lane's quiet window. Any
+number of cycles may pass between the steps.
 
 Register map
 ------------
@@ -193,15 +197,16 @@ Lane registers and windows of lanes at or above ``LANES`` are unmapped.
      - STEP_CYCLES
      - RO
      - [7:0] longest lane step since the last start, in ``clk`` cycles from
-       the first filter-pass read to the last coefficient write
+       the first filter-pass read to the last coefficient write; every step
+       of an enabled lane counts, whether CTRL.adapt is set or not
    * - 0x010 + 2i
      - LANE_MAP(i)
-     - RW, idle only
+     - RW, write idle only
      - [0] enable, [4:1] k, [8:5] a0, [12:9] b0, [16:13] a1, [20:17] b1,
        [24:21] a2, [28:25] b2
    * - 0x011 + 2i
      - LANE_SHIFT(i)
-     - RW, idle only
+     - RW, write idle only
      - [5:0] s0, [11:6] s1, [17:12] s2
    * - 0x100 to 0x13F
      - TAPS_TX
@@ -222,14 +227,18 @@ Lane registers and windows of lanes at or above ``LANES`` are unmapped.
    * - 0x201 + 64i + 2c
      - COEF_Q(i, c)
      - RO
-     - the Q part latched by the lane's last COEF_I read
+     - the Q part latched by the lane's last COEF_I read, whatever c is
 
 Reset values are 0, except STATUS, which reads idle and init_done once the
-reset clear sweep has ended. Coefficient words 48 to 63 of a window read 0.
-STATUS bits 2 to 6 are sticky and are cleared by writing 1 to them.
+reset clear sweep has ended. STATUS.init_done then stays at 1, running or
+not, and only ``rst_n`` clears it. STATUS.running is 1 from the grid to the
+end of the last accepted frame, and 0 in the start's clear, while the block
+waits for the grid and while it drains. Coefficient words 48 to 63 of a
+window read 0. STATUS bits 2 to 6 are sticky and are cleared by writing 1 to
+them.
 INFO.REVISION reads 0 on releases 1.0, 1.1 and 2.0, 1 on release 2.1 and 2
-on release 2.2. Each later revision of the four-lane block counts it up by
-one.
+on release 2.2, and does not depend on LANES. Each later revision of the
+four-lane block counts it up by one.
 The product indices ``c_j = (a_j + b_j - k) mod 16`` are derived.
 
 Run and stop
@@ -238,7 +247,9 @@ Run and stop
 Setting CTRL.run starts the block: a clear sweep of 256 cycles, then the
 grid is set by the next RX beat. Clearing run stops acceptance at the next
 frame boundary (run is sampled at fc 185). The frames in flight finish
-(four frames, 768 cycles), and STATUS.idle then sets. STEP,
+(four frames, 768 cycles), and STATUS.idle then sets. A clear of run that
+fc 185 does not see, because run is set again first, has no effect. To
+restart, the host sets run again once STATUS.running reads 0. STEP,
 REGULARIZATION and CTRL.adapt may change at any time and take effect at
 the next step start (fc 72), the same for every lane.
 
@@ -254,6 +265,8 @@ Requests that meet
      - acknowledged, not performed, STATUS.cfg_err set
    * - read of TAPS_* while not idle
      - acknowledged with 0, STATUS.cfg_err set
+   * - read of LANE_* while not idle
+     - served in every state
    * - coefficient read while the lane is running
      - served in the lane's quiet window, so it never meets a bank write and
        returns the coefficient after the last completed update
@@ -262,10 +275,14 @@ Requests that meet
        coefficients (0)
    * - two enabled lanes map one subband
      - both adapt; synthesis takes the lower-numbered lane's output
-   * - CTRL.run set again before idle
+   * - CTRL.run set again after fc 185 saw it clear, before idle
      - held; the stop completes, then a new start follows
+   * - CTRL.run cleared and set again before fc 185 samples it
+     - no effect: no stop, no clear sweep, no new grid, coefficients kept
    * - CTRL.run cleared in CLEAR or ARM
      - the block returns to idle at the end of the clear or at once in ARM
+   * - write of 1 to a STATUS bit in the cycle that a new cause sets it
+     - the bit stays set
    * - STEP or REGULARIZATION written near fc 72
      - the step takes the old or the new value, the same for every lane;
        which one depends on the crossing and is free
@@ -281,8 +298,9 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - compute registers to their reset values, streams stop at once, then a
-       clear sweep; taps keep their contents
+     - compute registers to their reset values, then a clear sweep; taps
+       keep their contents. ``rxout`` gives at most one more beat, launched
+       by the first ``clk`` edge after ``rst_n`` asserts, then stops.
    * - ``rst_reg_n`` alone
      - 4 ``clk_reg`` cycles
      - register port and the compute half of the handshake reset; compute
@@ -296,8 +314,10 @@ accepted and register requests wait unacknowledged. An access that the
 compute side performed before ``rst_n`` asserts completes with its data and
 its acknowledge. One not yet performed waits for the reset and the clear to
 end, and is then performed. A write in flight when ``rst_reg_n`` asserts may
-land or not, and the host reads back to know. An access in the first
-``clk_reg`` cycle after either reset ends is performed normally.
+land or not, and the host reads back to know. A request still up when
+``rst_reg_n`` ends is performed as a new access, so a write may land twice.
+An access in the first ``clk_reg`` cycle after either reset ends is
+performed normally.
 
 We test each reset at its minimum length. The testbench's ``resets`` run
 applies ``rst_n`` alone and both resets in traffic, ``rst_reg_n`` alone
