@@ -86,7 +86,7 @@ named, they all come from the released layouts:
        power,ir`` on the 2.1 layout, its power and drop in the workload
        run's streaming window (``runs/power-01.rst``)
    * - release-2.2
-     - ``make signoff RECORD=1`` from a clean checkout of commit 3a5aabf,
+     - ``make signoff RECORD=1`` from a clean checkout of commit 067b8d1,
        which built 2.2 and ended its whole sign-off run in ``SIGNOFF PASS``,
        the sign-off's release run of ``signoff/driftwood_sic4_22.toml`` on
        the same layout, and ``make r22-power-whole`` (``runs/release-2.2.rst``)

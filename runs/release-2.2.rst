@@ -348,6 +348,93 @@ the worst path and keep their every-cycle load. The per-access gates'
 enables have over 260 ps of setup slack at SS and 81 ps of hold at FF, and
 the SRAM inputs keep their hold at FF (+15.4 ps).
 
+Cloning, stage balance and coverage
+-----------------------------------
+
+The release run's log lines above do not give the cloning report, the
+stage balance or coverage, and its build folder was not kept. We rebuilt
+the 2.2 layout on 2026-12-26 from commit c8aa40b, whose flow, settings and
+2.2 sources are those of 067b8d1, into an empty build folder. Its final DEF
+is byte-identical to the release's (sha256 e00c7149...), so ``make
+r22-own-checks`` on it reads the release layout. Coverage comes from
+``signoff run signoff/driftwood_sic4_22.toml --only
+lock,design,bench,coverage`` on the 2.2 sources.
+
+The cloning report lists 160 registers with 580 copies (2.0: 163 and 586),
+each with copies for more than one lane. Worst setup slack at SS in the
+flow's own timing, before cloning, right after it with the copies on their
+originals' places, and after placement, for the groups that miss before or
+right after cloning:
+
+.. code-block:: text
+
+   160 cloned registers, 580 copies
+   worst slack before   -184.5 ps (u_seq.fc[4]$_DFF_P_)
+   worst slack cloned   -141.0 ps (u_regs.mem_addr[5]$_DFFE_PP_)
+   worst slack placed     29.2 ps (u_seq.fc[4]$_DFF_P_)
+   group                                      bits copies  before  cloned  placed
+   u_afb_rx.u_fft.cb_y_i[*]                     16     64    12.7   -81.6   112.9
+   u_afb_rx.u_fft.cb_y_q[*]                     16     64    31.4    -0.1   206.8
+   u_afb_tx.u_fft.cb_y_i[*]                     16     64     3.5   -56.9    81.6
+   u_afb_tx.u_fft.cb_y_q[*]                     16     64    14.5   -18.8    88.9
+   u_basis.prod_data[*]                         26     78   -68.9   -48.0   118.0
+   u_regs.mem_addr[*]                            6     24   -37.8  -141.0    66.1
+   u_seq.clr_addr[*]                             8     32   -58.8   186.2    78.3
+   u_seq.fc[*]                                   8     32  -184.5  -135.6    29.2
+   u_seq.proc_frame                              1      4    46.9    -0.1   148.2
+   u_seq.sh_adapt                                1      4    -3.0   -88.9   117.2
+   ok:   every cloned register has copies for more than one lane
+
+Every group meets timing once its copies are placed beside their loads,
+the worst by 29.2 ps on the frame counter (2.0: 25.9 ps).
+
+The stage balance of each lane, worst setup slack at SS after routing in
+the flow's extraction, with the same endpoints in every lane (71 in s1, 191
+in s2, 69 in s3 and 168 in s4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - s1
+     - s2
+     - s3
+     - s4
+     - Spread
+   * - 0
+     - +19.6 ps
+     - +6.9 ps
+     - +11.2 ps
+     - +18.1 ps
+     - 12.7 ps
+   * - 1
+     - +26.6 ps
+     - +9.5 ps
+     - +9.2 ps
+     - +12.8 ps
+     - 17.3 ps
+   * - 2
+     - +23.0 ps
+     - +10.4 ps
+     - +12.1 ps
+     - +20.1 ps
+     - 12.6 ps
+   * - 3
+     - +25.1 ps
+     - +10.5 ps
+     - +13.0 ps
+     - +23.1 ps
+     - 14.5 ps
+
+The spread is at most 17.3 ps (lane 1), against the 50 ps of the block's
+stage-balance target (2.0: 9.0 ps). The s1 stage has gained 3 to 14 ps on
+2.0 and has the most slack in every lane, so it sets each spread.
+
+Coverage reaches 98.86% of lines (1,654 of 1,673) and 97.73% of branches
+(645 of 660), with no exclusion, against 1,640 of 1,659 and 629 of 644 on
+2.0 and 2.1. The 2.2 patches add 14 lines and 16 branches, and the counts
+not reached stay at 19 lines and 15 branches.
+
 Mutants
 -------
 

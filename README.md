@@ -34,8 +34,8 @@ ended in `SIGNOFF PASS` (`runs/release-2.2.rst`). Two of the project's own
 checks fail on 2.2 and stand open: the drop at streaming power is 1.51% on
 VDD and 1.56% on VSS against the block's 1.5% share, and the `clk`
 insertion delay at SS is 50.8 ps above 2.1's, against the 25 ps that the
-chip's tree allows. 2.2 is therefore not a drop-in for 2.1: a chip must
-balance its tree again. The figures below come from those runs, and
+chip's tree allows. 2.2 is therefore not signed off, and not a drop-in for
+2.1: a chip must balance its tree again. The figures below come from those runs, and
 commit 5e505a9 holds the recorded ones in `runs/signoff.csv`.
 `doc/integration.rst`, section Release 2.2, tells a chip that took 2.1
 which views to take again.
@@ -80,7 +80,9 @@ Power and drop are judged in the streaming window of the workload run
 | Scan | 8 chains within 5% | 8 chains of 2,153 to 2,154 flops, shifting in the final netlist | own checks in release-2.2 |
 | SLVT share | at most 25% of cells | 3.7% | own checks in release-2.2 |
 | Utilization | 63% | 63.1% routed | release-2.2 |
-| Coverage | 90% of lines and branches | 98.9% and 97.7%, no exclusion | release-2.2 |
+| Cloning | registers that reach more than one lane cloned from placed timing, with a report | 160 registers, 580 copies; worst slack at SS -184.5 ps before cloning, -141.0 ps right after, +29.2 ps placed | layout of release-2.2 rebuilt byte-identical, `make r22-own-checks` (`runs/release-2.2.rst`, section Cloning, stage balance and coverage) |
+| Stage balance | stages of a lane within 50 ps | at most 17.3 ps (lane 1) | the same |
+| Coverage | 90% of lines and branches | 98.86% (1,654 of 1,673 lines) and 97.73% (645 of 660 branches), no exclusion | `signoff run --only coverage` on the 2.2 sources, the same section |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-2.2 |
 | Die area | at most 30,320 um2 | 30,318.7 um2 (347.652 x 87.21 um), as 2.0 and 2.1 | release-2.2 |
 | Placed cells | about 88,000 at three lanes; four lanes planned | 112,172 routed with 1,008 spare cells | release-2.2 |
@@ -188,7 +190,7 @@ against those of 1.1), and `make eco21-views` those of 2.1 to
 `build/eco21/views/` (`make eco21-views-compare` holds them against 2.0's,
 with the abstract equal line for line), and `make r22-views` those of 2.2
 to `build/r22/views/` (`make r22-views-compare` holds them against 2.1's,
-with the abstract equal line for line): the GDS, the
+with the abstract's header, size and pins equal line for line): the GDS, the
 abstract LEF, Liberty timing models at SS and at FF (each from a session with
 one corner loaded and an SDC without driving cells), the netlist with and
 without supply pins, the SPEF and a standalone SDC.
@@ -219,9 +221,10 @@ written in its commit message.
 
 ## Status
 
-Release 2.2 is signed off: its whole sign-off run and its `--release` run
-ended in `SIGNOFF PASS` (`runs/release-2.2.rst`). Two of the project's own
-checks stand open, so 2.2 is not a drop-in for 2.1. Closed for 2.2:
+Release 2.2 is not signed off. Its whole sign-off run and its `--release`
+run ended in `SIGNOFF PASS` (`runs/release-2.2.rst`), but two of the
+project's own checks fail and stand open, the drop share and the insertion
+delay below, so 2.2 is also not a drop-in for 2.1. Closed for 2.2:
 
 * While streaming, 2.2 draws 109.99 mW against 2.1's 150.28 mW in the same
   window, within the goal of 75% (112.71 mW) that its configuration holds.
