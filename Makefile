@@ -89,7 +89,7 @@ ECO21_PLUSARGS = +test=info
 ECO21_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO21_DIR) RTL_FILES="$(ECO21_RTL_FILES)" \
 	LANES=4 FLOW_SETTINGS=flow/settings_sic4.tcl SIGNOFF_CONFIG=$(ECO21_CONFIG) CHECK_PENDING=eco/2.1/pending
 
-.PHONY: eco21-src eco21-bench eco21-synth
+.PHONY: eco21-src eco21-bench eco21-mutants eco21-synth
 
 eco21-src: $(ECO21_SRC_STAMP)
 
@@ -116,7 +116,10 @@ eco21-sims: eco21-src
 	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random ECO_RESET_RTL=2.1 RESET_SEED=$$seed LANES=4 || exit 1; done
 
 eco21-bench: eco21-src
-	signoff run $(ECO21_CONFIG) --only lock,design,bench --out $(ECO21_DIR)/signoff-bench
+	$(ECO21_MAKE) bench
+
+eco21-mutants: eco21-src
+	$(ECO21_MAKE) mutants
 
 clean::
 	rm -rf $(ECO21_DIR)
@@ -181,16 +184,13 @@ clean::
 
 # The 2.2 copy's own benches: four-state, the lane counts, the random-start reset at four lanes,
 # and the INFO case on the 2.1 RTL, which must fail.
-.PHONY: r22-sims r22-bench r22-own-signoff-checks r22-signoff r22-insertion r22-power-tables r22-ci
+.PHONY: r22-sims r22-own-signoff-checks r22-signoff r22-insertion r22-power-tables r22-ci
 
 r22-sims: r22-src
 	$(R22_MAKE) fourstate
 	$(R22_MAKE) lanes
 	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random ECO_RESET_RTL=2.2 RESET_SEED=$$seed LANES=4 || exit 1; done
 	$(MAKE) --no-print-directory r22-info-open
-
-r22-bench: r22-src
-	signoff run $(R22_CONFIG) --only lock,design,bench --out $(R22_DIR)/signoff-bench
 
 # The chip's clock tree was balanced to the insertion delay of 2.0, which 2.1 keeps: the mean clk
 # arrival at the registers at SS, 294.2 ps in the 2.0 and 2.1 sign-off runs (runs/release-2.1.rst).
@@ -235,12 +235,11 @@ r22-signoff: r22-own-signoff-checks
 	$(MAKE) --no-print-directory r22-power-tables || status=1; \
 	exit $$status
 
-# Release 2.2 in CI: its pin plan against the 2.0 layout, its sources, bench and benches, the layout
+# Release 2.2 in CI: its pin plan against the 2.0 layout, its sources and benches, the layout
 # through routing and fill with the layout checks, the early sign-off on its placement, and the
 # equivalence of its netlists.
 r22-ci: r22-src
 	$(MAKE) --no-print-directory r22-pin-plan-check
-	$(MAKE) --no-print-directory r22-bench
 	$(MAKE) --no-print-directory r22-sims
 	$(R22_MAKE) synth
 	$(R22_MAKE) place
@@ -293,9 +292,12 @@ r22-%: r22-src
 include $(wildcard tools/*.mk)
 
 # SIGN-OFF
-# Coverage runs with the bench, since both need only the sources.
+# Coverage runs with the bench, since both need only the sources. SIGNOFF_JOBS pins the cores of
+# the function checks.
+SIGNOFF_JOBS_FLAG = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench $(SIGNOFF_JOBS_FLAG)
 
 # The placed layout is judged once it exists, else the synthesized netlist.
 early: $(NETLIST)
@@ -467,7 +469,7 @@ model-check:
 	python3 model/gen_cases.py --lanes 4 --check
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants $(SIGNOFF_JOBS_FLAG)
 
 # STATIC DROP ESTIMATE
 # ir-estimate solves the placed layout's grid in an openroad session of its own, fed over the M9
@@ -515,10 +517,32 @@ eco-route-check: $(ECO_FINAL_DEF)
 	python3 scripts/check_route.py $(ECO_LAYOUT_DIR) eco/pending function_eco
 
 # CI
+# The sign-off's bench, coverage and mutant checks read only the sources, so they run on
+# CI_SIGNOFF_JOBS cores beside the layouts, which take eight threads. Their log is shown at the end.
+CI_SIGNOFF_JOBS = 6
+
+.PHONY: function-ci layout-ci
+
 ci:
 	$(MAKE) model-check
-	$(MAKE) bench
-	$(MAKE) mutants
+	$(MAKE) eco-src sic4-src eco21-src r22-src
+	@mkdir -p $(BUILD)
+	$(MAKE) function-ci > $(BUILD)/function-ci.log 2>&1 & checks=$$!; \
+	$(MAKE) layout-ci; layouts_status=$$?; \
+	wait $$checks; checks_status=$$?; \
+	echo "function checks (log $(BUILD)/function-ci.log):"; cat $(BUILD)/function-ci.log; \
+	echo "ci: layouts exit $$layouts_status, function checks exit $$checks_status"; \
+	[ $$layouts_status -eq 0 ] && [ $$checks_status -eq 0 ]
+
+# Bench, coverage and mutants of 1.0, 1.1, 2.0, 2.1 and 2.2, each on its own configuration.
+function-ci: eco-src sic4-src eco21-src r22-src
+	$(MAKE) bench mutants SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) bench mutants SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) BUILD=$(ECO_DIR)
+	$(SIC4_MAKE) bench mutants SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(ECO21_MAKE) bench mutants SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(R22_MAKE) bench mutants SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+layout-ci:
 	$(MAKE) fourstate
 	$(MAKE) lanes
 	$(MAKE) reset-random
@@ -541,27 +565,24 @@ ci:
 	$(MAKE) eco21-ci
 	$(MAKE) r22-ci
 
-# The ECO of release 1.1: patched sources, reset runs, its bench, the ECO stage on the layout just
-# built, and the equivalence of the patched netlist to the patched RTL and to the ECO's layout.
+# The ECO of release 1.1: patched sources, reset runs, the ECO stage on the layout just built, and the equivalence of the patched netlist to the patched RTL and to the ECO's layout.
 .PHONY: eco-ci
 
 eco-ci:
 	$(MAKE) eco-src
 	$(MAKE) eco-reset-runs
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
 	$(MAKE) eco-layout
 	$(MAKE) eco-route-check
 	$(MAKE) eco-synth-equiv
 	$(MAKE) eco-layout-equiv
 	$(MAKE) eco-gds
 
-# Release 2.0: its bench and coverage, the four-lane reset run on the patched bench, the layout
+# Release 2.0: the four-lane reset run on the patched bench, the four-state run, the layout
 # through routing and fill with the layout checks, the early sign-off on its placement, and the
 # equivalence of its netlists.
 .PHONY: sic4-ci
 
 sic4-ci: sic4-src
-	$(SIC4_MAKE) bench
 	for seed in 7 3 11; do $(MAKE) --no-print-directory eco-reset-random RESET_SEED=$$seed LANES=4 || exit 1; done
 	$(SIC4_MAKE) fourstate
 	$(SIC4_MAKE) synth
@@ -578,12 +599,11 @@ sic4-ci: sic4-src
 	$(SIC4_MAKE) layout-equiv
 	$(SIC4_MAKE) gds
 
-# Release 2.1: its patched sources, bench and benches, the ECO stage on the 2.0 layout that sic4-ci
+# Release 2.1: its patched sources and benches, the ECO stage on the 2.0 layout that sic4-ci
 # built, the route and spare checks, the masks changed, and the equivalence of its netlists.
 .PHONY: eco21-ci
 
 eco21-ci: eco21-src
-	$(MAKE) eco21-bench
 	$(MAKE) eco21-sims
 	$(MAKE) eco21-layout
 	$(MAKE) eco21-route-check
@@ -595,7 +615,7 @@ eco21-ci: eco21-src
 
 clean::
 	rm -rf $(BUILD)/signoff-bench $(BUILD)/signoff-early $(BUILD)/signoff-mutants $(BUILD)/signoff \
-		$(BUILD)/signoff-eco-bench
+		$(BUILD)/function-ci.log
 
 # Any 1.x target runs for 2.0 as sic4-TARGET (sic4-synth, sic4-place, sic4-fill, sic4-own-checks).
 sic4-%: sic4-src

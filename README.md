@@ -35,8 +35,8 @@ checks fail on 2.2 and stand open: the drop at streaming power is 1.51% on
 VDD and 1.56% on VSS against the block's 1.5% share, and the `clk`
 insertion delay at SS is 50.8 ps above 2.1's, against the 25 ps that the
 chip's tree allows. 2.2 is therefore not signed off, and not a drop-in for
-2.1: a chip must balance its tree again. The figures below come from those runs, and
-commit 5e505a9 holds the recorded ones in `runs/signoff.csv`.
+2.1: a chip must balance its tree again. The figures below come from those
+runs, and commit 5e505a9 holds the recorded ones in `runs/signoff.csv`.
 `doc/integration.rst`, section Release 2.2, tells a chip that took 2.1
 which views to take again.
 
@@ -117,42 +117,43 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's self-test and case check, `signoff run --only
-lock,design,bench,coverage` and the mutants, the four-state reset
-simulation, the lane-count sweep, the random-start reset run, synthesis, the
-layout through detailed routing, the ECO and fill stages with the scan shift
-simulation, the route check and the project's own layout checks, `signoff
-run --early` on the placed layout, the placed layout check, the equivalence
-proofs of the synthesized netlist against the RTL and of the final netlist
-against the synthesized one, the GDS merge and the hand-off views. It then
-runs the release 1.1 ECO (`make eco-ci`): the patched copy of the sources,
-the random-start reset runs on the 1.0 RTL and on the copy, `signoff run
-signoff/driftwood_sic_eco.toml --only lock,design,bench`, the ECO stage on
+It runs the model's self-test and case check and makes the patched copies
+of the sources. Two jobs then run side by side, and CI fails if either
+fails. The first (`make function-ci`, on six cores, its log shown at the
+end) runs `signoff run --only lock,design,bench,coverage` and `signoff run
+--only mutants` of every release's configuration, 1.0, 1.1, 2.0, 2.1 and
+2.2, with the bars of the locked limits. The second (`make layout-ci`) runs
+the four-state reset simulation, the lane-count sweep, the random-start
+reset run, synthesis, the layout through detailed routing, the ECO and fill
+stages with the scan shift simulation, the route check and the project's
+own layout checks, `signoff run --early` on the placed layout, the placed
+layout check, the equivalence proofs of the synthesized netlist against the
+RTL and of the final netlist against the synthesized one, the GDS merge and
+the hand-off views. It then runs the release 1.1 ECO (`make eco-ci`): the
+random-start reset runs on the 1.0 RTL and on the copy, the ECO stage on
 the layout just built with its route check, the equivalence of the patched
-netlist to the patched RTL and to the ECO's final netlist, and the ECO's GDS.
-Last, `make sic4-ci` runs for 2.0 what depends on the design or its layout:
-`signoff run --only lock,design,bench,coverage` of its configuration, the
-four-lane random-start reset and four-state runs, synthesis, the layout
-through routing, ECO and fill with the scan shift, layout and route checks
-and the own checks, `signoff run --early` on its placed layout, the
-equivalence of its synthesized netlist to the RTL and of its final netlist
-to the synthesized one, and its GDS. Any 1.x target runs for 2.0 as
-`make sic4-TARGET`, in `build/sic4/`. Then `make eco21-ci` runs the 2.1
-ECO: the patched copy, `signoff run signoff/driftwood_sic4_eco.toml --only
-lock,design,bench`, the copy's four-state, lane-count and random-start reset
-benches, the ECO stage on the 2.0 layout just built with its route check and
-the floorplan check of the used spares, the equivalence of the patched
-netlist to the patched RTL and of the ECO's final netlist to the patched
-netlist, and the mask comparison of the 2.0 and 2.1 GDS, which fails on a
-change above M4. Last, `make r22-ci` runs for 2.2 `signoff run
-signoff/driftwood_sic4_22.toml --only lock,design,bench`, the 2.2 copy's
-four-state, lane-count and random-start reset benches and the INFO case on
-the 2.1 RTL, synthesis, the layout through routing, ECO and fill with the
-scan shift, layout and route checks and the own checks, `signoff run
---early` on its placed layout, the equivalence of its synthesized netlist
-to the RTL and of its final netlist to the synthesized one, and its GDS.
-Any 1.x target runs for 2.2 as `make r22-TARGET`, in `build/r22/`, with
-`flow/settings_sic22.tcl`.
+netlist to the patched RTL and to the ECO's final netlist, and the ECO's
+GDS. `make sic4-ci` then runs for 2.0 what depends on the design or its
+layout: the four-lane random-start reset and four-state runs, synthesis,
+the layout through routing, ECO and fill with the scan shift, layout and
+route checks and the own checks, `signoff run --early` on its placed
+layout, the equivalence of its synthesized netlist to the RTL and of its
+final netlist to the synthesized one, and its GDS. Any 1.x target runs for
+2.0 as `make sic4-TARGET`, in `build/sic4/`. Then `make eco21-ci` runs the
+2.1 ECO: the copy's four-state, lane-count and random-start reset benches,
+the ECO stage on the 2.0 layout just built with its route check and the
+floorplan check of the used spares, the equivalence of the patched netlist
+to the patched RTL and of the ECO's final netlist to the patched netlist,
+and the mask comparison of the 2.0 and 2.1 GDS, which fails on a change
+above M4. Last, `make r22-ci` runs for 2.2 the pin plan check against the
+2.0 layout, the 2.2 copy's four-state, lane-count and random-start reset
+benches and the INFO case on the 2.1 RTL, synthesis, the layout through
+routing, ECO and fill with the scan shift, layout and route checks and the
+own checks, `signoff run --early` on its placed layout, the equivalence of
+its synthesized netlist to the RTL and of its final netlist to the
+synthesized one, and its GDS. Any 1.x target runs for 2.2 as `make
+r22-TARGET`, in `build/r22/`, with `flow/settings_sic22.tcl`, and `make
+r22-bench` and `make r22-mutants` run its function checks alone.
 
 `make signoff` builds the 2.2 layout, its GDS, scan shift, four-state run
 and own checks from the checkout, the 2.2 benches, the route check and the
